@@ -1,0 +1,235 @@
+Chartreuse-TSU implementation plan
+==================================
+
+The TSU schedules tile micro-ops and holds the tile register file of one
+core's matrix extension. It sits between rename and the dot-product array,
+renames eight architectural tiles onto sixteen physical tiles, tracks which
+rows have been written, and issues one row operation per cycle to the tile
+storage. Read rows go east to the array as operands or north to the L1 as
+store rows. Written rows come from the L1 as load rows or from the array as
+results. There is one instance in each core of a 64-core server processor.
+
+The block is built in ASAP7 and closed at 775 MHz (1.290 ns), the frozen base
+revision. The 800 MHz revision (1.250 ns) is made from the routed base by
+timing ECO rounds only. Everything seen at the ports is specified in the
+interface document. This plan covers how the block is built: units,
+pipeline, memories, clocks, floorplan, and the main sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``tsu_intake``
+     - ``uop_`` port registers, two-slot skid buffer, decode, configuration
+       beats and checks, drain control, in-flight count
+   * - ``tsu_rename``
+     - map table (8 x 4 bits), free list of 16, reference counts,
+       home-bank allocation, shape table
+   * - ``tsu_scoreboard``
+     - 256 ready bits and 256 written bits, set from both bank write ports
+   * - ``tsu_issue_queue``
+     - ``QUEUE_DEPTH`` entries, age matrix, wakeup compare, oldest-ready
+       pick, grant mux, issue register
+   * - ``tsu_bank`` (two)
+     - eight ``tsu_regfile`` slices, read mask, read data register, write
+       port arbiter, write data and mask registers, wakeup tag
+   * - ``tsu_operand_stage``
+     - east operand registers, bank select, holding register for a
+       same-bank A/C pair, in-flight tag table
+   * - ``tsu_load_buffer``
+     - north input register, four-row buffer, credit return, destination
+       FIFO
+   * - ``tsu_store_buffer``
+     - six store rows, reserved at pick, ``l1_store_ready`` backpressure
+   * - ``tsu_completion``
+     - pending bit for each of the 256 ROB ids, two completions per cycle
+   * - ``tsu_busy_counter``, ``tsu_pmc_port``
+     - busy-cycle counter and its handshake into ``pmc_clk``
+   * - wrappers
+     - ``tsu_regfile`` (macro), ``tsu_clock_gate`` (ICG with test enable),
+       ``tsu_sync`` (two-flop synchronizer)
+
+Rename and allocation
+---------------------
+
+The first row of every tile-writing instruction (row load, A/C row) and
+every tile zero takes a new physical tile, so there are no write-after-read or
+write-after-write hazards between physical rows. Each architectural tile has
+a home bank. Tiles 0 to 3 live in bank 0 (physical tiles 0 to 7) and tiles 4
+to 7 in bank 1 (physical tiles 8 to 15). A tile is only ever allocated in its
+home bank. When the home bank has no free tile, rename stalls. This cannot
+deadlock, because four architectural tiles share eight physical ones, and
+every tile that is not mapped is freed as soon as the rows that still read it
+have been read.
+
+A physical tile is free when it is not mapped and its reference count is
+zero. Rename adds one reference for every source row that a micro-op will
+read, and the bank drops it when the macro has read that row. The tile that
+an allocating A/C instruction replaces keeps one extra reference from the
+rename of the first row to the rename of the last, because later rows of the
+same instruction still read the old C.
+
+We keep C in tiles 0 to 3 and A and B in tiles 4 to 7 in the sustained
+workload, so every A/C pair reads one row from each bank in one cycle. An
+earlier draft let a tile spill into the other bank when its home bank was
+full. With a 48-entry queue, five products in flight filled bank 0 and moved
+a C tile next to A, which halved the product rate. Spilling was removed.
+
+Scoreboard and issue
+--------------------
+
+Each physical row has a ready bit and a written bit. Allocation clears both
+for rows inside the tile's configured rows and sets ready for rows outside.
+A tile zero sets every ready bit and clears every written bit. A write port
+sets both bits of its row. A read of a row that is not written returns zero,
+which is how tile zero and configuration clear a tile without writing the
+macros.
+
+Row stores, B rows and A/C rows wait in the issue queue. Row loads do not:
+their destinations go to the load buffer's FIFO in order. Each cycle the
+queue picks the oldest entry whose source rows are ready, whose bank read
+ports are free, which is not a store behind an older waiting store, which
+does not cross the B/AC phase order, and for which a store-buffer entry or an
+A/C tag is free.
+
+Pipeline
+--------
+
+The wakeup-to-select loop is one cycle. The registered write-port tags are
+compared with each entry's source rows, the ready term is formed, the age
+matrix picks the oldest ready entry, and the grant mux loads the issue
+register. All other pick conditions are computed a cycle ahead and
+registered. The same tags are also compared with the micro-ops being written
+into the queue in that cycle, since their scoreboard lookup does not yet see
+the write.
+
+.. list-table:: Row operation, selection in cycle 0
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 0
+     - wakeup, pick, grant mux; issue register loads at the end
+   * - 1
+     - issue register drives the macro read address; the macro captures it
+       at the end
+   * - 2
+     - read data leaves the macro; the bank read register loads at the end
+   * - 3
+     - mask and bank select; the east operand register loads at the end
+   * - 4
+     - operands on the ``array_`` port
+
+A same-bank A/C pair reads A in cycle 1 and C in cycle 2 and leaves in
+cycle 5, which is the latest the array allows. In the cycle after such a pair
+is selected, only a store from the other bank can be picked, because any
+other row would meet the pair at the operand register. Two RTL assertions
+check that no row takes more than five cycles from selection to the port,
+and that the operand register takes at most one row per cycle.
+
+A write port's tag wakes its dependants in the cycle in which the macro
+captures the write, so a dependant's read address reaches the macro one
+cycle after the write, never in the same cycle. Results take their bank's
+write port ahead of load rows, which wait in the load buffer.
+
+Memories
+--------
+
+Each bank is eight ``fakeregfile_128x64`` macros, two-clock 1R1W with a bit
+mask, both clocks on ``clk``. Slice k of a bank holds bytes 8k to 8k+7 of
+every row, and its address is the physical tile's low three bits followed by
+the row. The macro is 8.36 by 33.6 um with every signal pin on M4 along its
+west edge in R0. Its Liberty view is typical only, so it is timed with a 10%
+derate: 240 ps from clock to read data and 55 ps of setup. The platform's
+simulation model of the macro has other ports, so the project keeps its own
+model in the testbench folder.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup / hold)
+     - notes
+   * - ``clk``
+     - 1.290 ns, 1.250 ns after the ECO
+     - 38.7 ps / 8 ps
+     - setup uncertainty is 3% of the base period, kept for both revisions
+   * - ``pmc_clk``
+     - 5.0 ns
+     - 150 ps / 8 ps
+     - asynchronous to ``clk``
+   * - both, scan shift
+     - 10 ns
+     - 300 ps / 8 ps
+     - one tester clock on both clock ports
+
+Timing is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with
+minimum RC, with 5% OCV on cells and nets. Port budgets count from the mean
+clock arrival at the port registers and stay in picoseconds at 800 MHz.
+
+Every input and output of the ``uop_``, ``rob_``, ``l1_``, ``array_`` and
+``pmc_`` groups is registered at the port. ``l1_store_ready`` is the
+exception. It drives the advance of the store output register directly,
+because a registered ready would send a row twice or lose one. Its 625 ps
+budget leaves about 600 ps for that fan-out at 775 MHz.
+
+The crossing into ``pmc_clk`` is a four-phase request and acknowledge, each
+through a two-flop synchronizer. The held count is stable from before the
+acknowledge is raised until after the request has dropped, so the count
+crosses as qualified data. The held count is not reset, and ``rst_n`` is
+held for at least four ``pmc_clk`` cycles, so a core reset during a read
+cannot change the count while the ``pmc_clk`` side loads it.
+
+Clock gating
+------------
+
+Clock gating is in two levels. Root gates, one per region (intake and
+arrival ports, scheduler, bank 0, bank 1, operand stage, load buffer, store
+buffer), sit next to the clock entry. Each is driven directly by an enable
+flop beside it, on an early branch of the tree. The enables are computed a
+cycle ahead from the intake and from counts of results in flight, load rows
+expected or buffered, and stores pending, so that a late result or load row
+always finds its region clocked. The intake region's gate is enabled
+throughout functional operation, which keeps the intake port registers at
+the same tree depth as the others. Leaf gates, inferred in synthesis, serve
+each register group with a common enable.
+
+While a reset is asserted, every enable of its domain is forced on and the
+enable flops reset to one, so the synchronous reset reaches every flop. When
+idle, only the intake and arrival-port valid registers, the enable flops,
+the busy counter's input and the ``pmc_clk`` domain toggle.
+
+Reset
+-----
+
+Both resets are synchronous and active low. ``rst_n`` is registered once
+before it fans out. A reset of one domain returns that domain's side of the
+``pmc_`` handshake to idle, and the other side completes as the interface
+document states. No port accepts a transfer while its domain is in reset.
+
+Scan
+----
+
+Scan is full. Every flop becomes an ``SDFHx*`` cell by a database script
+after the floorplan. Eight chains of equal length, within 10%, are stitched
+by location after global placement, with a lockup latch where a chain
+crosses from one clock to the other. ``scan_en`` drives every clock gate's
+test enable. ``SDFHx1`` has only an inverted output, so the chains invert at
+every stage, which the shift test allows for.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 straps over the macros to reach their M4
+supply pins, M6 and M7 straps, and an M8 and M9 mesh whose top straps are the
+block's supply pins. Each macro counts 1.2 mW for IR drop, and the limit is
+2.5% of the supply per rail. In a chip the drop of the block adds to that of
+the levels above, so the 2.5% is the block's own share.
