@@ -3,7 +3,7 @@
 module tsu
   import tsu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

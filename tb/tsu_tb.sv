@@ -852,6 +852,19 @@ module tsu_tb;
         put_random(8);
         put_dump();
       end
+      7: begin
+        // Every ROB id faults once in each slot, so that each id's pending
+        // and fault bits are seen on both intake lanes.
+        put_mark(MARK_DENSE, 1);
+        for (int n = 0; n < 256; n++)
+          put_reserved(6 + n % 2);
+        put_mark(MARK_GAP, 1);
+        put_reserved(6);
+        put_mark(MARK_GAP, 1);
+        for (int n = 0; n < 256; n++)
+          put_reserved(7 - n % 2);
+        put_mark(MARK_DENSE, 0);
+      end
       default:
         put_mark(MARK_END);
     endcase
