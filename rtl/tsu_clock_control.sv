@@ -3,24 +3,24 @@
 // and is forced on while the reset is asserted so that every flop sees it.
 
 module tsu_clock_control (
-  input  logic       clock,
-  input  logic       rst_n,
-  output logic       reset,
-  input  logic       intake_active,
-  input  logic       queue_nonempty,
-  input  logic       queue_has_store,
-  input  logic [1:0] insert_store,
-  input  logic       issue_active,
-  input  logic       operand_busy,
+  input  logic        clock,
+  input  logic        rst_n,
+  output logic        reset,
+  input  logic        intake_active,
+  input  logic        queue_nonempty,
+  input  logic        queue_has_store,
+  input  logic [1:0]  insert_store,
+  input  logic        issue_active,
+  input  logic        operand_busy,
   input  logic [31:0] tag_busy,
   input  logic [31:0] tag_bank,
-  input  logic       load_active,
-  input  logic [1:0] write_active,
-  input  logic       store_active,
-  output logic       scheduler_enable,
-  output logic [1:0] bank_enable,
-  output logic       operand_enable,
-  output logic       store_enable
+  input  logic        load_active,
+  input  logic [1:0]  write_active,
+  input  logic        store_active,
+  output logic        scheduler_enable,
+  output logic [1:0]  bank_enable,
+  output logic        operand_enable,
+  output logic        store_enable
 );
 
   logic [1:0] results_in_flight;
