@@ -305,6 +305,18 @@ everywhere until written. A row load, or the result of an A/C row, writes one
 whole row: bytes below B take the new data, and the row's bytes at or beyond
 B stay zero.
 
+Physical tiles
+--------------
+
+The eight architectural tiles are renamed onto sixteen physical tiles, eight
+in each bank. Tiles 0 to 3 live in bank 0 and tiles 4 to 7 in bank 1, and a
+tile is never given a physical tile of the other bank. The first row of a row
+load or A/C instruction, and every tile zero, takes a new physical tile of the
+home bank. A physical tile is free again once it is no longer mapped and no
+micro-op in flight reads it. Intake stalls only when the home bank has no free
+tile, so with four architectural tiles in a bank, four tiles whose old copies
+are still read by waiting micro-ops can be replaced without a stall.
+
 Micro-ops
 ---------
 

@@ -23,6 +23,9 @@ module tsu_tb;
   localparam int MARK_PMC_READ    = 12;
   localparam int MARK_BURST_START = 13;
   localparam int MARK_BURST_END   = 14;
+  localparam int MARK_WATCH_START = 15;
+  localparam int MARK_WATCH_END   = 16;
+  localparam int MARK_PRODUCT_RUN = 17;
 
   localparam int STORE_RANDOM = 0;
   localparam int STORE_HIGH   = 1;
@@ -145,6 +148,13 @@ module tsu_tb;
   int burst_last;
   int burst_worst_excess;
   int bursts_checked;
+
+  // micro-ops that must complete within a bound
+  bit watch_active;
+  int watch_start;
+  int watch_ids [$];
+  int watches_checked;
+  int watch_longest;
 
   // statistics
   int last_progress;
@@ -1101,6 +1111,43 @@ module tsu_tb;
     endcase
   endtask
 
+  localparam int ALLOCATION_CYCLES = 40;
+
+  // Every physical tile of one home bank is needed in one of two rounds. Six store rows of the
+  // other bank fill the store buffer at a held L1, so the stores of the bank's four tiles stay behind
+  // them and keep the tiles they read in use. The four allocations that follow must then take the
+  // bank's other four tiles while the L1 still holds the stores. The second round swaps the halves.
+  task automatic put_full_bank(int bank);
+    int other;
+    other = 4 * (1 - bank);
+    for (int round = 0; round < 2; round++) begin
+      put_mark(MARK_IDLE, 0);
+      put_mark(MARK_STORE_HOLD, NEVER);
+      for (int t = 0; t < 3; t++)
+        put_store(other + t);
+      for (int t = 0; t < 4; t++)
+        put_store(4 * bank + t);
+      put_mark(MARK_WATCH_START);
+      for (int t = 0; t < 4; t++)
+        if (round == 0)
+          put_load(4 * bank + t);
+        else
+          put_zero(4 * bank + t);
+      put_mark(MARK_WATCH_END, ALLOCATION_CYCLES, bank);
+      put_mark(MARK_STORE_HOLD, round == 0 ? 0 : 60);
+    end
+
+    // The second round lets the L1 go 60 cycles later, so the next load meets all eight tiles in
+    // use. It must wait for them rather than take a tile of the other bank, where its product with
+    // an A of that bank would leave as same-bank pairs.
+    put_load(4 * bank);
+    put_mark(MARK_IDLE, 0);
+    put_b(other + 2, 0);
+    put_product(4 * bank, other + 1, 0);
+    put_mark(MARK_IDLE, 0);
+    put_mark(MARK_PRODUCT_RUN);
+  endtask
+
   task automatic plan_rename();
     case (segment)
       0: begin
@@ -1141,6 +1188,15 @@ module tsu_tb;
           put_load(random_range(0, 7), 20, 10);
           put_store(c, 20, 10);
         end
+        put_mark(MARK_IDLE, 0);
+        put_dump();
+      end
+      2: begin
+        put_mark(MARK_PRESENT, 0, 0);
+        put_shape(2, 64);
+        put_all_loads();
+        put_full_bank(0);
+        put_full_bank(1);
         put_mark(MARK_IDLE, 0);
         put_dump();
       end
@@ -1369,6 +1425,39 @@ module tsu_tb;
         burst_last = -1;
         return 1;
       end
+      MARK_WATCH_START: begin
+        watch_active = 1;
+        watch_start = core_cycle;
+        watch_ids.delete();
+        return 1;
+      end
+      MARK_WATCH_END: begin
+        bit done;
+        done = 1;
+        foreach (watch_ids[i])
+          if (model.id_in_flight(watch_ids[i]))
+            done = 0;
+        if (!done && core_cycle - watch_start <= entry.arg)
+          return 0;
+        watch_active = 0;
+        watches_checked++;
+        if (!done)
+          fail($sformatf("%0d allocating micro-ops of bank %0d, which has four free tiles, did not complete within %0d cycles: %s",
+                         watch_ids.size(), entry.arg2, entry.arg, model.describe_pending()));
+        else if (core_cycle - watch_start > watch_longest)
+          watch_longest = core_cycle - watch_start;
+        return 1;
+      end
+      MARK_PRODUCT_RUN: begin
+        int product;
+        int spread;
+        product = model.product_count - 1;
+        spread = model.product_last[product] - model.product_first[product] + 1;
+        if (model.product_sent[product] != model.product_rows[product] || spread > model.product_rows[product])
+          fail($sformatf("%0d A/C rows with A and C in different home banks took %0d cycles on the array port",
+                         model.product_rows[product], spread));
+        return 1;
+      end
       MARK_BURST_END: begin
         if (model.stores.size() != 0)
           return 0;
@@ -1405,6 +1494,7 @@ module tsu_tb;
       mark_active = 0;
       plan_reset_shape();
       force_present = 1;
+      watch_active = 0;
     end
 
     if (held_count == 0 && !program_done && !(core_cycle >= reset_start && core_cycle < reset_end)) begin
@@ -1435,6 +1525,8 @@ module tsu_tb;
           held_kind[held_count] = entry.kind;
           if (entry.kind == SLOT_UOP)
             held_word[held_count][10:3] = 8'(fresh_id());
+          if (entry.kind == SLOT_UOP && watch_active)
+            watch_ids.push_back(int'(held_word[held_count][10:3]));
           held_count++;
         end
         if (force_present)
@@ -1731,6 +1823,9 @@ module tsu_tb;
              test, resets_done, resets_with_work, pmc_reads, pmc_episodes, pmc_resets_mid_read, model.swaps, model.busy_count);
     if (bursts_checked > 0)
       $display("run %s: %0d store bursts checked, worst excess %0d cycles", test, bursts_checked, burst_worst_excess);
+    if (watches_checked > 0)
+      $display("run %s: %0d rounds of allocations in a full home bank, the longest took %0d cycles", test, watches_checked,
+               watch_longest);
     finish_plan();
     if (failures == 0)
       $display("BENCH PASS");
@@ -1962,6 +2057,10 @@ module tsu_tb;
     burst_last = -1;
     burst_worst_excess = 0;
     bursts_checked = 0;
+    watch_active = 0;
+    watch_start = 0;
+    watches_checked = 0;
+    watch_longest = 0;
     last_progress = 0;
     idle_cycles = 0;
     dual_completions = 0;
