@@ -24,7 +24,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - Phase order: no A/C row is picked while an older B row waits, and no
        B row while an older A/C row waits.
-     - COVER_DR1
+     - bench ``phases`` (array B rows checked against program order at every A/C transfer)
    * - DR-2
      - ``l1_store_ready`` registered at the pin. The block learns of a
        transfer a cycle late and sends a row twice, loses one, or halves the
@@ -32,7 +32,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - ``l1_store_ready`` drives the store output register's advance
        directly.
-     - COVER_DR2
+     - bench ``backpressure`` (store order and hold under random ready); placed timing of ``l1_store_ready``
    * - DR-3
      - A same-bank A/C pair selected in cycle 0 leaves in cycle 5. A B row
        of the other bank selected in cycle 1 reaches the operand register for
@@ -40,7 +40,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - In the cycle after a same-bank pair is selected, only a store from
        the other bank can be picked.
-     - COVER_DR3
+     - bench ``bank_pairs`` (operand data of each pair); RTL assertion on one row per cycle
    * - DR-4
      - Root gates enabled only from the intake. A result returning long after
        the last micro-op, or a load row from an idle L1, finds its registers
@@ -49,14 +49,14 @@ test or run that covers it. Bench runs are named by their plusargs.
      - Load and result valid flops are never gated, their data registers load
        on the valid pins, and root enables count results in flight, load rows
        expected or buffered, and stores pending.
-     - COVER_DR4
+     - bench ``latency_long`` (results 40 to 70 cycles late, L1 rows after idle gaps)
    * - DR-5
      - A bank read-address register after the issue register adds a cycle,
        so operands leave in cycle 5, or 6 for a same-bank pair.
      - medium
      - The issue register holds a read address and enable for each bank and
        drives the macro pins directly.
-     - COVER_DR5
+     - RTL assertion on five cycles from selection to port; placed timing of the issue-to-macro path
    * - DR-6
      - A product's first row frees the old C when its count reaches zero,
        before rows 1 to 15 are renamed. A tile zero reuses the tile, and the
@@ -64,14 +64,14 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - The replaced tile keeps one extra reference from the first row's
        rename to the last row's.
-     - COVER_DR6
+     - bench ``rename`` (pause inside a product, then tile zeros that need a free tile)
    * - DR-7
      - Synchronous reset behind closed clock gates. At power-up the enable
        flops are 0 or X, so gated registers never see an edge during reset.
      - high
      - Every enable of a domain is forced on during its reset, enable flops
        reset to one, and each reset lasts at least four cycles.
-     - COVER_DR7
+     - four-state Icarus reset check (``make xcheck``); gate simulation from random starts
    * - DR-8
      - A header plus eight beats is 72 bytes. The required 64-byte packet
        in eight slots makes the next row load a beat, and every later load
@@ -79,27 +79,27 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - A configuration is exactly eight slots, slot 0 holding kind, ROB id
        and palette.
-     - COVER_DR8
+     - bench ``config`` (every slot alignment, gaps, invalid packets)
    * - DR-9
      - The first floorplan's widths exceed the core, and a 20 um north strip
        cannot hold the load and store buffer flops.
      - high
      - Banks stand above a south strip with a north region of about 50 um,
        and widths are derived again from the first synthesis.
-     - COVER_DR9
+     - floorplan check (``make check-floorplan``), utilization and regions
    * - DR-10
      - Intake port registers on the ungated root net arrive 150 to 300 ps
        ahead of gated port registers, outside the port-skew window.
      - medium
      - Every port register sits one root gate below the clock entry, and the
        intake's gate is enabled throughout functional operation.
-     - COVER_DR10
+     - sign-off clocks check (port skew) after the clock tree
    * - DR-11
      - Each bank mouth passes 512 load wires and 512 store wires. With 15 um
        channels 87% of the vertical tracks are used before straps.
      - medium
      - Channels about 25 um wide, checked on the global-route congestion map.
-     - COVER_DR11
+     - global-route overflow and congestion map of the routed run
    * - DR-12
      - An A/C row renamed in the cycle in which its A row is written reads
        the scoreboard before the write lands, enters the queue not ready,
@@ -107,13 +107,13 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - Write-port tags are also compared with the micro-ops being written
        into the queue.
-     - COVER_DR12
+     - bench ``phases`` and ``rename`` (rows renamed while their source is being written)
    * - DR-13
      - A one-row store buffer reserved at issue frees five or six cycles after
        the pick, so 64 store rows take about 190 cycles.
      - medium
      - Six store-buffer entries, the distance from pick to acceptance.
-     - COVER_DR13
+     - bench ``backpressure`` (64 store rows back to back) and ``workload`` (C stores in the loop)
    * - R2-1
      - With a long array latency, results, load rows, B sends and stores
        complete at up to six per cycle against two completion lanes. A small
@@ -121,7 +121,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - A pending bit for each of the 256 ROB ids replaces the queue, so no
        completion can be lost, and two leave per cycle.
-     - COVER_R21
+     - bench ``latency_random`` and ``latency_long`` (more than two completions per cycle); ``config`` faults every ROB id in both slots
    * - R2-2
      - The east register strip, about 11 um wide beside bank 1's macro
        column, has rows too short to receive taps, so the operand and result
@@ -130,14 +130,14 @@ test or run that covers it. Bench runs are named by their plusargs.
      - The east strip is widened so its rows are well over 14 um after the
        halos, and the floorplan check requires a tap in every row segment
        that holds cells.
-     - COVER_R22
+     - floorplan check (a tap in every row segment that holds cells); early sign-off tap rule
    * - R2-3
      - A tile that spills into the other bank puts C beside A, and products
        take about 32 cycles instead of 16.
      - medium
      - Rename never allocates outside the home bank and stalls instead.
        Source references drop when the row is read.
-     - COVER_R23
+     - bench ``rename`` (every physical tile of each bank needed while stores hold the old tiles, and a product with both banks full)
    * - R2-4
      - A core reset during a busy-count read clears the held count near the
        ``pmc_clk`` edge that loads it, and a mixture of old and cleared bits
@@ -145,4 +145,4 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - The held count is not reset, and ``rst_n`` is held for at least four
        ``pmc_clk`` cycles.
-     - COVER_R24
+     - core-side held count without reset; reset length rule in the interface; bench ``reset_core`` reads during core reset. No zero-delay simulation can show a mixed count
