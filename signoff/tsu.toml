@@ -25,3 +25,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after global placement"
+
+# A core reset must not clear the held busy count (review case R2-4).
+[[fault]]
+patch = "tests/faults/pmc_held_count_reset.patch"
+fails = "bench"
