@@ -1,0 +1,149 @@
+# tsu implementation flow
+
+DESIGN := tsu
+BUILD := build/$(DESIGN)
+FLOW := flow/$(DESIGN)
+THREADS ?= 4
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export TSU_THREADS := $(THREADS)
+export TSU_RTL := $(RTL)
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad ci clean
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+
+$(BUILD)/synth.v: $(RTL) design.json $(FLOW)/setup.tcl $(FLOW)/synth.tcl
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth.log -c $(FLOW)/synth.tcl
+	grep -A1 "Chip area" $(BUILD)/synth_stat.txt
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl
+	openroad -exit -no_init -no_splash -log $(BUILD)/floorplan.log $(FLOW)/floorplan.tcl
+
+$(BUILD)/place.odb: $(BUILD)/floorplan.odb $(FLOW)/setup.tcl $(FLOW)/place.tcl $(FLOW)/scan.tcl constraints/tsu_func.sdc
+	openroad -exit -no_init -no_splash -log $(BUILD)/place.log $(FLOW)/place.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/place.odb
+	openroad -exit -no_init -no_splash -log $(BUILD)/check_floorplan.log $(FLOW)/check_floorplan.tcl
+
+# The same check must reject a small floorplan with a bare row, a turned macro, a cell in a keep-out and a misplaced pin
+check-floorplan-bad:
+	mkdir -p $(BUILD)
+	if CHECK_DESIGN=tests/cases/floorplan_bad.def openroad -exit -no_init -no_splash $(FLOW)/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed tests/cases/floorplan_bad.def"; exit 1; fi
+	for fault in "holds cells but no tap" "stands in R90" "in the keep-out of ram" "not on the west edge" "on M3"; do \
+	    grep -q "FAIL.*$$fault" $(BUILD)/check_floorplan_bad.log || { echo "check-floorplan-bad: no fault \"$$fault\""; exit 1; }; done
+	@echo "check-floorplan-bad: the check rejects tests/cases/floorplan_bad.def as it should"
+
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+clean:
+	rm -f $(BUILD)/synth.v $(BUILD)/floorplan.odb $(BUILD)/place.odb $(BUILD)/place.failed.odb $(BUILD)/*.log
+
+# Project checks of the targets that sign-off does not measure
+# Each runs on the final design by default; a variable points it at another netlist or database.
+CHECKS := build/checks
+SCAN_DESIGN ?= $(BUILD)/final.v
+XCHECK_NETLIST ?= $(BUILD)/final.v
+CHAIN_NETLIST ?= $(BUILD)/final.v
+SLVT_DESIGN ?= $(BUILD)/final.odb
+UTILIZATION_DESIGN ?= $(BUILD)/place.odb
+POWER_DESIGN ?= $(BUILD)/final.odb
+
+.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check
+
+checks: scan-check xcheck xcheck-netlist slvt-check utilization-check chain-check power-check
+
+scan-check:
+	scripts/scan_check.sh $(SCAN_DESIGN) $(CHECKS)/scan
+
+# The same simulation must fail on a copy whose chain 3 is cut in the middle, and on no other chain
+scan-check-bad:
+	mkdir -p $(CHECKS)
+	if scripts/scan_check.sh $(SCAN_DESIGN) $(CHECKS)/scan_bad 3 > $(CHECKS)/scan_bad.log 2>&1; then \
+	    echo "scan-check-bad: the check passed a netlist with a cut chain"; exit 1; fi
+	grep -q '^SCAN FAIL 1 of 8 chains' $(CHECKS)/scan_bad.log
+	grep -Eq '^chain 3: [0-9]+ flops, [0-9]+ bits checked, [1-9][0-9]* wrong' $(CHECKS)/scan_bad.log
+	@echo "scan-check-bad: the shift simulation finds the cut in chain 3 as it should"
+
+xcheck:
+	scripts/xcheck.sh $(CHECKS)/xcheck_rtl rtl
+
+xcheck-netlist:
+	scripts/xcheck.sh $(CHECKS)/xcheck_netlist $(XCHECK_NETLIST)
+
+# The RTL with the reset of the intake skid buffer and uop_ready removed must leave uop_ready unknown
+xcheck-bad:
+	mkdir -p $(CHECKS)
+	if scripts/xcheck.sh $(CHECKS)/xcheck_bad rtl tests/faults/intake_skid_no_reset.patch > $(CHECKS)/xcheck_bad.log 2>&1; then \
+	    echo "xcheck-bad: the check passed the RTL without the skid buffer reset"; exit 1; fi
+	grep -q '^XCHECK FAIL after reset .* uop_ready=' $(CHECKS)/xcheck_bad.log
+	@echo "xcheck-bad: the four-state check finds the missing reset as it should"
+
+slvt-check:
+	mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(SLVT_DESIGN) openroad -exit -no_init -no_splash scripts/slvt_share.tcl > $(CHECKS)/slvt.log 2>&1; \
+	    status=$$?; grep -e '^slvt-check' -e 'ERROR' $(CHECKS)/slvt.log; \
+	    [ $$status -eq 0 ] && grep -q '^slvt-check: PASS' $(CHECKS)/slvt.log
+
+utilization-check:
+	mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(UTILIZATION_DESIGN) CHECK_NETLIST=$(BUILD)/synth.v \
+	    openroad -exit -no_init -no_splash scripts/utilization.tcl > $(CHECKS)/utilization.log 2>&1; \
+	    status=$$?; grep -e '^utilization-check' -e 'ERROR' $(CHECKS)/utilization.log; \
+	    [ $$status -eq 0 ] && grep -q '^utilization-check: PASS' $(CHECKS)/utilization.log
+
+chain-check:
+	scripts/cell_models.sh $(CHECKS)/cells > /dev/null
+	scripts/chain_balance.py $(CHAIN_NETLIST) $(CHECKS)/cells
+
+power-check:
+	scripts/power_check.sh $(POWER_DESIGN) $(CHECKS)/power
+
+# Back end: clock tree, routing, final database, GDS and hand-off views
+# Each stage runs on at most six threads, pinned to the cores in BACKEND_CPUS. Pictures need Qt's offscreen platform.
+
+BACKEND_CPUS ?= 9-14
+BACKEND_THREADS ?= 6
+BACKEND_RUN = TSU_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash
+export PYTHON_EXE ?= python3
+VIEWS := $(BUILD)/views
+
+.PHONY: cts route final gds views picture
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+picture: runs/$(DESIGN)_layout.png
+
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLOW)/report_clock.tcl constraints/tsu_func.sdc
+	$(BACKEND_RUN) -log $(BUILD)/cts.log $(FLOW)/clock.tcl
+
+# Global routing writes grt.odb on the way, and detailed routing starts only where it left no overflow
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLOW)/congestion_picture.py
+	$(BACKEND_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
+	$(BACKEND_RUN) -log $(BUILD)/final.log $(FLOW)/final.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW)/gds.py
+	$(PYTHON_EXE) $(FLOW)/gds.py > $(BUILD)/gds.log
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(FLOW)/session.tcl $(FLOW)/timing_model.tcl
+	TSU_CORNER=$* $(BACKEND_RUN) -log $(BUILD)/views_$*.log $(FLOW)/timing_model.tcl
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD)/final.odb
+	cp $< $@
+
+runs/$(DESIGN)_layout.png: $(BUILD)/final.gds $(FLOW)/picture.py
+	$(PYTHON_EXE) $(FLOW)/picture.py $@
