@@ -1,0 +1,42 @@
+Runs
+====
+
+One line for each run of the flow that decided something. Times are at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 38.7 ps setup uncertainty,
+ideal clocks before the clock tree. Cells exclude taps and end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - trial at depth 32
+     - before 3ffcc99
+     - global placement
+     - -1831.7
+     - -7,830,472
+     - not run
+     - not run
+     - not run
+     - 67,538
+     - 10,366
+   * - trial at depth 24
+     - 3ffcc99
+     - global placement
+     - -13.6
+     - -147.2
+     - not run
+     - not run
+     - not run
+     - 62,466
+     - 9,644
+
+Records: ``trial-placement.rst``.
