@@ -225,11 +225,53 @@ crosses from one clock to the other. ``scan_en`` drives every clock gate's
 test enable. ``SDFHx1`` has only an inverted output, so the chains invert at
 every stage, which the shift test allows for.
 
+Floorplan
+---------
+
+The core is 1.6 times as tall as it is wide, so the east edge is the long
+one, and its size comes from the synthesized cell area at 52% starting
+utilization. Flops count at the area of their scan twins, which replace them
+right after the floorplan. At the first synthesis (61,201 cells, 9,378 um2
+with scan flops, 4,494 um2 of macros) this gives a core of 129.168 by
+207.360 um and a die of 131.868 by 211.680 um.
+
+.. code-block:: text
+
+    north: l1_ load rows on M5, store rows on M7, over the banks
+   +--------------------------------------------------------------+
+   |          |  load and store buffers (60 um)           |        |
+   | schedul- |-------------------------------------------| east   |
+   | er band  | [B0 MY] chan0 [B0 R0][B1 MY] chan1 [B1 R0] | strip  |
+   | 27.6 um  |  8.36   25 um  8.36   8.36  25 um  8.36    | 18.1 um|
+   |          |-------------------------------------------|        |
+   |          |  clock entry, root gates, pmc (13 um)     |        |
+   +--------------------------------------------------------------+
+    west: uop_ on M4, rob_ on M6   south: clk, pmc_, scan   east: array_
+
+Each bank is a column of four macros in MY (pins east), a 25 um channel, and
+a column of four in R0 (pins west). The columns are 134.4 um tall and stand
+on a south strip 13 um tall. Bank 0 stands west of bank 1, back to back. The
+channel width comes from the bank's mouth, which passes 512 load wires in
+and 512 store wires out, and it keeps the channel rows over 14 um long, below
+which no taps are placed. The north region of 60 um holds the load and store
+buffers, whose 5,600 flops need about 3,700 um2 at the utilization of the
+rest. The east strip holds the operand and result registers. It is 18.08 um
+wide, so that its rows are 16 um long after the 2 um macro halo and every
+row segment there receives a tap. The scheduler band on the west takes the
+remaining width.
+
+Pins are on M4 and M6 on the east and west edges and on M5 and M7 on the
+north and south edges. Each east macro row carries the operand and result
+bytes of its slices, so every byte lane enters next to its macros. The load
+and store rows lie in byte order over the banks.
+
 Power
 -----
 
-The grid has M1 and M2 rails, M5 straps over the macros to reach their M4
-supply pins, M6 and M7 straps, and an M8 and M9 mesh whose top straps are the
-block's supply pins. Each macro counts 1.2 mW for IR drop, and the limit is
+The grid has M1 and M2 rails, M5 straps at a 5.4 um pitch over the whole core
+that also cross every macro and land on its M4 supply bars, M6 and M7 straps,
+and an M8 and M9 mesh whose top straps are the block's supply pins. The M2
+rails and M6 straps run the same way, so the rails reach the upper grid
+through the M5 straps. Each macro counts 1.2 mW for IR drop, and the limit is
 2.5% of the supply per rail. In a chip the drop of the block adds to that of
 the levels above, so the 2.5% is the block's own share.
