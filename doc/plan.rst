@@ -253,9 +253,8 @@ a column of four in R0 (pins west). The columns are 134.4 um tall and stand
 on a south strip 13 um tall. Bank 0 stands west of bank 1, back to back. The
 channel width comes from the bank's mouth, which passes 512 load wires in
 and 512 store wires out, and it keeps the channel rows over 14 um long, below
-which no taps are placed. The north region of 60 um holds the load and store
-buffers, whose 5,600 flops need about 3,700 um2 at the utilization of the
-rest. The east strip holds the operand and result registers. It is 18.08 um
+which no taps are placed. The north region, 60 um tall (7,750 um2), holds the
+load and store buffers, and was 48.5% full in the first placement. The east strip holds the operand and result registers. It is 18.08 um
 wide, so that its rows are 16 um long after the 2 um macro halo and every
 row segment there receives a tap. The scheduler band on the west takes the
 remaining width.
