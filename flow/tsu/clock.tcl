@@ -1,0 +1,313 @@
+# Clock tree of tsu, then timing repair against the built tree
+source [file join [file dirname [info script]] session.tcl]
+
+read_corners {slow fast}
+read_db [file join $build_dir place.odb]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_constraints $sdc_func
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+
+# Clock gate sizes
+# Synthesis leaves every gate at ICGx1, which is slow on a trunk. Root gates drive a trunk across the block
+# and take ICGx4, leaf gates take ICGx2, both in the clock Vt.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[[[$inst findITerm CLK] getNet] getName] eq "clk"} {
+        replace_cell [$inst getName] ICGx4_ASAP7_75t_$vt_primary
+    } else {
+        replace_cell [$inst getName] ICGx2_ASAP7_75t_$vt_primary
+    }
+}
+
+# Root gates and their enable flops at the clock entry
+# The root gates hang directly on clk, each with the enable flop that drives it. We cluster them just north of
+# the clock pin and fix them there, so that every gated trunk starts at the clock entry.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core [$block getCoreArea]
+set row_step [expr {round($row_height * $dbu)}]
+set root_cells {}
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend root_cells $inst
+        set driver [net_driver [[$inst findITerm ENA] getNet]]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE" && [[$driver getInst] findITerm CLK] ne "NULL"} {
+            lappend root_cells [$driver getInst]
+        }
+    }
+}
+set row 1
+set x $entry_x
+foreach inst $root_cells {
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $entry_x + round(8.0 * $dbu)} {
+        incr row
+        set x $entry_x
+    }
+    $inst setLocation [expr {$x - round(4.0 * $dbu)}] [expr {[$core yMin] + $row * $row_step}]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + $width}]
+}
+detailed_placement
+foreach inst $root_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "clock: [llength $root_cells] root gates and enable flops at the clock entry"
+
+# Register-file clock pins off the tree builder
+# The builder would put the macros on a tree of their own, clocked well ahead of the registers around them.
+# We take them off now and hang them on their bank gate's tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# Tree
+# Non-default rules on the tree's nets make global routing stop with GRT-0183 during repair, so we leave them off.
+# Leaf gates with few registers get shallow trees, which left them up to 100 ps behind their neighbours in the
+# scan chains, so the builder balances the number of levels below every gate.
+set clock_buffers [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12_ASAP7_75t_$vt_primary]
+set tree_start [clock seconds]
+clock_tree_synthesis \
+    -buf_list $clock_buffers \
+    -root_buf BUFx12_ASAP7_75t_$vt_primary \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets \
+    -apply_ndr none
+puts "clock: tree built in [expr {[clock seconds] - $tree_start}] s"
+
+# Tree walks below a gate, through buffers only or through clock gates as well
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend nets {*}[tree_nets [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+proc tree_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[string match BUF* $master]} {
+            if {[[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend registers {*}[tree_registers [[$inst findITerm Y] getNet]]
+            }
+        } elseif {[string match ICG* $master]} {
+            lappend registers {*}[tree_registers [[$inst findITerm GCLK] getNet]]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $registers
+}
+# Late clock arrival at a pin, after sync_arrivals has brought the parasitics and arrivals up to date
+proc sync_arrivals {} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+proc late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Timing against the built tree
+# The port budgets follow the tree, so the constraints are read again now that it exists.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+# Register-file clocks back on the tree
+# Each pair of macros gets a buffer of its own in the bank channel, hung on the bank gate's tree where the clock
+# reaches the macros about 100 ps ahead of the bank's registers. The macros then need few hold buffers on their
+# inputs, and their read data, 240 ps after the clock, still reaches the read registers after their hold time.
+# The wire from the tap to the channel is long, so we measure the arrival at the macros and move the tap twice.
+set macro_lead 100.0
+set pair_buffer BUFx12_ASAP7_75t_$vt_primary
+proc driver_arrival {net} {
+    set driver [net_driver $net]
+    return [late_arrival [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+}
+proc nearest_tap {net target} {
+    set tap $net
+    set error inf
+    foreach candidate [tree_nets $net] {
+        if {[string match macro_clock_* [$candidate getName]]} {
+            continue
+        }
+        set time [driver_arrival $candidate]
+        if {$time ne "" && abs($time - $target) < $error} {
+            set tap $candidate
+            set error [expr {abs($time - $target)}]
+        }
+    }
+    return $tap
+}
+foreach {iterm net} $macro_clocks {
+    regexp {slice[^0-9]*([0-9]+)} [[$iterm getInst] getName] -> slice
+    set pair "[$net getName] [expr {$slice / 2}]"
+    lappend pairs($pair) $iterm
+    set pair_net($pair) $net
+}
+sync_arrivals
+foreach pair [lsort [array names pairs]] {
+    set net $pair_net($pair)
+    if {![info exists bank_mean([$net getName])]} {
+        set times {}
+        foreach pin [tree_registers $net] {
+            if {[set time [late_arrival $pin]] ne ""} {
+                lappend times $time
+            }
+        }
+        set bank_mean([$net getName]) [mean $times]
+    }
+    set macro_target($pair) [expr {$bank_mean([$net getName]) - $macro_lead}]
+    set tap [nearest_tap $net [expr {$macro_target($pair) - 35.0}]]
+
+    set x 0
+    set y 0
+    foreach iterm $pairs($pair) {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / [llength $pairs($pair)]}]
+        set y [expr {$y + $pin_y / [llength $pairs($pair)]}]
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} "macro_clock_$pair" _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pair_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap
+    set pair_clock [odb::dbNet_create $block $name]
+    $pair_clock setSigType CLOCK
+    [$buffer findITerm Y] connect $pair_clock
+    foreach iterm $pairs($pair) {
+        $iterm connect $pair_clock
+    }
+    set pair_input($pair) [$buffer findITerm A]
+}
+global_connect
+for {set round 1} {$round <= 3} {incr round} {
+    sync_arrivals
+    foreach pair [lsort [array names pairs]] {
+        set times {}
+        foreach iterm $pairs($pair) {
+            lappend times [late_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        }
+        set error [expr {[mean $times] - $macro_target($pair)}]
+        set tap [$pair_input($pair) getNet]
+        puts "clock: round $round, macros $pair at [format %.1f [mean $times]] ps for [format %.1f $macro_target($pair)], tap [$tap getName]"
+        if {abs($error) > 10.0 && $round < 3} {
+            set better [nearest_tap $pair_net($pair) [expr {[driver_arrival $tap] - $error}]]
+            $pair_input($pair) disconnect
+            $pair_input($pair) connect $better
+        }
+    }
+}
+
+# Port registers to one depth
+# Port budgets count from the mean clock arrival at the port registers, and each must lie within 30 ps of it.
+# Where a leaf net's port registers arrive early, we move them behind a small buffer of their own. A late port
+# register moves up to the input of its leaf buffer, which is the same gated clock one stage earlier.
+set port_clock_pins {}
+foreach inst [port_registers clk] {
+    lappend port_clock_pins [sta::find_pin "[[sta::sta_to_db_inst $inst] getName]/CLK"]
+}
+set delay_buffer BUFx2_ASAP7_75t_$vt_primary
+set port_window 15.0
+for {set round 1} {$round <= 4} {incr round} {
+    sync_arrivals
+    set times {}
+    foreach pin $port_clock_pins {
+        lappend times [late_arrival $pin]
+    }
+    set center [mean $times]
+    array unset early
+    set late {}
+    foreach pin $port_clock_pins time $times {
+        if {$time < $center - $port_window} {
+            lappend early([[sta::sta_to_db_pin $pin] getNet]) $pin
+        } elseif {$time > $center + 2 * $port_window} {
+            lappend late [sta::sta_to_db_pin $pin]
+        }
+    }
+    puts "clock: round $round, port registers [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps around [format %.1f $center], [array size early] leaf nets early, [llength $late] registers late"
+    if {$round == 4 || (![array size early] && ![llength $late])} {
+        break
+    }
+    set index 0
+    foreach net [array names early] {
+        set name port_clock_${round}_[incr index]
+        insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $early($net) \
+            -buffer_name $name -net_name $name
+    }
+    foreach iterm $late {
+        set leaf [[net_driver [$iterm getNet]] getInst]
+        if {[string match BUF* [[$leaf getMaster] getName]]} {
+            set upper [[$leaf findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $upper
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup and hold repair
+# SLVT serves setup repair only, and hold buffers stay in LVT and RVT.
+set repair_start [clock seconds]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 1500
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+puts "clock: repair took [expr {[clock seconds] - $repair_start}] s"
+
+# Legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Timing after the tree
+estimate_parasitics -placement
+report_cts
+report_clock_skew
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_vt_share clock
+source [file join [file dirname [info script]] report_clock.tcl]
+
+write_db [file join $build_dir cts.odb]
