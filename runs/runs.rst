@@ -38,5 +38,15 @@ ideal clocks before the clock tree. Cells exclude taps and end caps.
      - not run
      - 62,466
      - 9,644
+   * - first clock tree
+     - cf03c97
+     - clock tree, stopped in hold repair
+     - +4.0 after setup repair
+     - not reported
+     - -78.7 after 7,195 buffers
+     - not run
+     - not run
+     - not reported
+     - not reported
 
-Records: ``trial-placement.rst``.
+Records: ``trial-placement.rst``, ``clock-tree-first.rst``.
