@@ -29,8 +29,8 @@ otherwise. The runs are recorded in `runs/`.
 | --- | --- | --- |
 | setup met at 800 MHz, SS, 5% OCV | not yet run; at 775 MHz after global placement, ideal clocks: WNS -13.6 ps, TNS -147.2 ps | `make place`, runs/trial-placement.rst |
 | hold met at SS and FF | not yet run | |
-| SLVT at most 35% of cells | 0.0% of 62,349 cells after placement | `make slvt-check` on place.odb |
-| idle standard-cell power at most 15% of full load | 2.0% (0.278 mW idle, 14.0 mW workload), an estimate before the clock tree with placement parasitics | `make power-check` on place.odb |
+| SLVT at most 35% of cells | 0.0% of 62,466 placed cells (no timing repair has used SLVT yet) | `make place` |
+| idle standard-cell power at most 15% of full load | 2.0% (0.278 mW idle, 14.0 mW workload), an estimate before the clock tree with placement parasitics, on an earlier placement of the same netlist (62,349 cells) | `make power-check` |
 | static IR drop at most 2.5% per rail | not yet run | |
 | utilization 52% at RTL freeze | 52.0% from the synthesized area; 53.3% placed with buffers and taps | `make place check-floorplan` |
 | eight scan chains within 10% | 1,779 to 1,780 flops per chain | `make check-floorplan` |
