@@ -143,6 +143,10 @@ proc clock_root {net} {
     return $root
 }
 
+proc clock_net {inst} {
+    return [[$inst findITerm CLK] getNet]
+}
+
 proc flop_domain {inst} {
     return [clock_root [[$inst findITerm CLK] getNet]]
 }
@@ -180,23 +184,27 @@ proc inst_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine through a column: bands of rows, alternating in x, upward or downward
-proc snake {flops upward band} {
-    set keyed {}
-    foreach flop $flops {
-        lassign [inst_center $flop] x y
-        lappend keyed [list [expr {$y / $band}] $x $flop]
-    }
-    set ordered {}
+# Flops of one clock net, by a serpentine across their own extent
+# The band height is the flops' mean spacing, so that a sparse group is crossed in a few passes and not row by row.
+proc group_path {flops upward from_x row} {
+    set points [lmap flop $flops {concat [inst_center $flop] $flop}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set south [tcl::mathfunc::min {*}$ys]
+    set north [tcl::mathfunc::max {*}$ys]
+    set band [expr {max($row, int(sqrt(max($east - $west, $row) * max($north - $south, $row) / [llength $flops])))}]
+    set keyed [lmap point $points {list [expr {([lindex $point 1] - $south) / $band}] [lindex $point 0] [lindex $point 2]}]
     set bands [lsort -integer -increasing -unique [lmap item $keyed {lindex $item 0}]]
     if {!$upward} {
         set bands [lreverse $bands]
     }
-    set eastward 1
+    set eastward [expr {$from_x - $west <= $east - $from_x}]
+    set ordered {}
     foreach band_index $bands {
         set members [lsearch -all -inline -index 0 -integer $keyed $band_index]
-        set members [lsort -integer -index 1 [expr {$eastward ? "-increasing" : "-decreasing"}] $members]
-        foreach member $members {
+        foreach member [lsort -integer -index 1 [expr {$eastward ? "-increasing" : "-decreasing"}] $members] {
             lappend ordered [lindex $member 2]
         }
         set eastward [expr {!$eastward}]
@@ -204,10 +212,79 @@ proc snake {flops upward band} {
     return $ordered
 }
 
+# Distance from a pin's box to the nearest of some flops
+proc reach {box flops} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [tcl::mathfunc::min {*}[lmap flop $flops {
+        lassign [inst_center $flop] flop_x flop_y
+        expr {abs($flop_x - $x) + abs($flop_y - $y)}
+    }]]
+}
+
+# A stripe in runs, each of one clock net's flops with no gap in y wider than gap
+# Consecutive flops then mostly share a leaf clock, which keeps the skew between gated branches off the scan inputs.
+# The first run starts next to scan_in and the last comes down to scan_out. In between, the chain takes the
+# nearest run next and enters it from its nearer end.
+proc stripe_path {flops row scan_in scan_out gap} {
+    array set members {}
+    foreach flop $flops {
+        lappend members([clock_net $flop]) $flop
+    }
+    set groups {}
+    foreach net [array names members] {
+        set by_y [lsort -integer -index 1 [lmap flop $members($net) {concat [inst_center $flop] $flop}]]
+        set clusters {}
+        set cluster {}
+        foreach point $by_y {
+            if {[llength $cluster] && [lindex $point 1] - [lindex $cluster end 1] > $gap} {
+                lappend clusters $cluster
+                set cluster {}
+            }
+            lappend cluster $point
+        }
+        lappend clusters $cluster
+        foreach cluster $clusters {
+            set xs [lmap point $cluster {lindex $point 0}]
+            set center [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            lappend groups [list $center [lindex $cluster 0 1] [lindex $cluster end 1] [lmap point $cluster {lindex $point 2}]]
+        }
+    }
+    set groups [lsort -integer -index 0 $groups]
+    set first [lindex [lsort -integer -index 0 [lmap group $groups {list [reach $scan_in [lindex $group 3]] $group}]] 0 1]
+    set groups [lsearch -all -inline -exact -not $groups $first]
+    set last {}
+    if {[llength $groups]} {
+        set last [lindex [lsort -integer -index 0 [lmap group $groups {list [reach $scan_out [lindex $group 3]] $group}]] 0 1]
+        set groups [lsearch -all -inline -exact -not $groups $last]
+    }
+
+    set ordered [group_path [lindex $first 3] 1 [expr {([$scan_in xMin] + [$scan_in xMax]) / 2}] $row]
+    lassign [inst_center [lindex $ordered end]] x y
+    while {[llength $groups]} {
+        set nearest [lindex [lsort -integer -index 0 [lmap group $groups {
+            lassign $group center south north
+            list [expr {abs($center - $x) + min(abs($y - $south), abs($y - $north))}] $group
+        }]] 0 1]
+        set groups [lsearch -all -inline -exact -not $groups $nearest]
+        lassign $nearest center south north
+        lappend ordered {*}[group_path [lindex $nearest 3] [expr {abs($y - $south) <= abs($y - $north)}] $x $row]
+        lassign [inst_center [lindex $ordered end]] x y
+    }
+    if {[llength $last]} {
+        lappend ordered {*}[group_path [lindex $last 3] 0 $x $row]
+    }
+    return $ordered
+}
+
 proc stitch_chains {chain_count lockup_master} {
     set db [ord::get_db]
     set block [ord::get_db_block]
-    set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # Flops of one clock net more than 20 um apart in y go in separate runs, since a long scan hop loads the
+    # flop's output and slows its functional path.
+    set gap [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
 
     # Flops by clock domain
     set core_flops {}
@@ -259,13 +336,17 @@ proc stitch_chains {chain_count lockup_master} {
 
     set start 0
     set lengths {}
+    set crossings 0
+    set wire 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set stripe [lmap item [lrange $by_x $start [expr {$start + [lindex $sizes $chain] - 1}]] {lindex $item 1}]
         incr start [lindex $sizes $chain]
 
-        # Up the west half, down the east half, so both ends lie at the south edge
-        set half [expr {[llength $stripe] / 2}]
-        set order [concat [snake [lrange $stripe 0 [expr {$half - 1}]] 1 $band] [snake [lrange $stripe $half end] 0 $band]]
+        # Runs by clock net, from scan_in to scan_out at the south edge
+        set scan_in [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set scan_out [[lindex [$port getBPins] 0] getBBox]
+        set order [stripe_path $stripe $row $scan_in $scan_out $gap]
 
         # Lockup latch into pmc_clk
         if {$chain == $pmc_chain} {
@@ -275,17 +356,21 @@ proc stitch_chains {chain_count lockup_master} {
             lassign [inst_center $last] x y
             $latch setLocation $x $y
             $latch setPlacementStatus PLACED
-            lappend order $latch {*}[snake $pmc_flops 1 $band]
+            lappend order $latch {*}[group_path $pmc_flops 1 $x $row]
         }
 
         # No chain ends on a synchronizer's first stage
+        # The tail changes place with the nearest flop on its own clock net, or failing that, of its own clock.
         set tail [lindex $order end]
         if {[is_scan_flop $tail] && [is_first_stage $tail]} {
-            for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-                set other [lindex $order $index]
-                if {[is_scan_flop $other] && ![is_first_stage $other] && [flop_domain $other] eq [flop_domain $tail]} {
-                    set order [lreplace [lreplace $order $index $index $tail] end end $other]
-                    break
+            set swapped 0
+            foreach same {clock_net flop_domain} {
+                for {set index [expr {[llength $order] - 2}]} {$index >= 0 && !$swapped} {incr index -1} {
+                    set other [lindex $order $index]
+                    if {[is_scan_flop $other] && ![is_first_stage $other] && [$same $other] eq [$same $tail]} {
+                        set order [lreplace [lreplace $order $index $index $tail] end end $other]
+                        set swapped 1
+                    }
                 }
             }
         }
@@ -293,11 +378,20 @@ proc stitch_chains {chain_count lockup_master} {
         # Shift path from scan_in through every flop to scan_out
         set previous [port_net "scan_in\[$chain\]"]
         set flops 0
+        set last_net ""
+        lassign [list [expr {([$scan_in xMin] + [$scan_in xMax]) / 2}] [$scan_in yMin]] x y
         foreach inst $order {
+            lassign [inst_center $inst] next_x next_y
+            set wire [expr {$wire + abs($next_x - $x) + abs($next_y - $y)}]
+            lassign [list $next_x $next_y] x y
             if {[is_scan_flop $inst]} {
                 set input SI
                 set output QN
                 incr flops
+                if {$last_net ne "" && [clock_net $inst] ne $last_net} {
+                    incr crossings
+                }
+                set last_net [clock_net $inst]
             } else {
                 set input D
                 set output Q
@@ -310,7 +404,7 @@ proc stitch_chains {chain_count lockup_master} {
                 $out_term connect $previous
             }
         }
-        set port [$block findBTerm "scan_out\[$chain\]"]
+        set wire [expr {$wire + abs(([$scan_out xMin] + [$scan_out xMax]) / 2 - $x) + abs([$scan_out yMax] - $y)}]
         set old [$port getNet]
         $port disconnect
         $port connect $previous
@@ -320,5 +414,6 @@ proc stitch_chains {chain_count lockup_master} {
         lappend lengths $flops
     }
     puts "scan: chain lengths $lengths, pmc_clk flops close chain $pmc_chain"
+    puts "scan: $crossings changes of clock net along the chains, [format %.0f [expr {$wire / double([$block getDbUnitsPerMicron])}]] um from pin to pin"
     return $lengths
 }
