@@ -1,7 +1,7 @@
 First clock tree on the trial placement
 =======================================
 
-This run took the trial placement (``runs/trial-placement.rst``) through
+This run took a placement of the depth-24 netlist through
 ``flow/tsu/clock.tcl``: root gates resized and clustered at the clock entry,
 leaf gates to ICGx2, the register tree built with the macro clock pins
 disconnected, each macro pair then hung on a BUFx12 in its bank channel, port

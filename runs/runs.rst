@@ -49,4 +49,15 @@ ideal clocks before the clock tree. Cells exclude taps and end caps.
      - not reported
      - not reported
 
-Records: ``trial-placement.rst``, ``clock-tree-first.rst``.
+   * - scan order by clock-gate domain
+     - 380e334
+     - clock tree with setup and hold repair
+     - +11.8
+     - not reported
+     - +4.9
+     - not run
+     - not run
+     - 72,427
+     - 15,388
+
+Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``.

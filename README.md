@@ -48,10 +48,12 @@ Open:
 - Clock tree, routing, fill, GDS, hand-off views, the full sign-off in both
   modes and corners, IR drop, and the 800 MHz ECO rounds. The scripts for
   the clock tree, routing, the final database, GDS and timing views are
-  written, but the first clock tree on the real placement stopped in hold
-  repair on about 11,500 scan-input misses (runs/clock-tree-first.rst), so
-  no routed database exists yet. The scan chains must first be ordered by
-  clock-gate domain.
+  written. The first clock tree stopped in hold repair on scan-input
+  misses (runs/clock-tree-first.rst). With the chains ordered by clock-gate
+  domain, setup and hold repair after the tree complete (+11.8 ps setup,
+  +4.9 ps hold at the slow corner, 72,427 cells, runs/scan-order.rst), but
+  no routed database exists yet, and the port registers are still 48 ps
+  from their mean arrival against the 30 ps that sign-off allows.
 - The placed cell count is 30% above the plan's estimate.
 - Mutant survivors with no port-visible effect or out of a short bench's
   reach: a bank clock enable stuck on (power only), bit 16 of the busy
