@@ -220,8 +220,13 @@ Scan
 
 Scan is full. Every flop becomes an ``SDFHx*`` cell by a database script
 after the floorplan. Eight chains of equal length, within 10%, are stitched
-by location after global placement, with a lockup latch where a chain
-crosses from one clock to the other. ``scan_en`` drives every clock gate's
+after global placement, one to each stripe of the core from west to east,
+with a lockup latch where a chain crosses from one clock to the other. Within
+a stripe the flops are grouped by the leaf clock that drives them, so that
+consecutive flops of a chain share a clock branch. Stitched by location
+alone, the chains crossed between gated branches over 8,000 times, and the
+arrival differences of up to 130 ps left thousands of scan inputs short of
+hold. ``scan_en`` drives every clock gate's
 test enable. ``SDFHx1`` has only an inverted output, so the chains invert at
 every stage, which the shift test allows for.
 
