@@ -27,7 +27,7 @@ otherwise. The runs are recorded in `runs/`.
 
 | target (specification) | measured | run |
 | --- | --- | --- |
-| setup met at 800 MHz, SS, 5% OCV | not yet run; at 775 MHz after global placement, ideal clocks: WNS -13.6 ps, TNS -147.2 ps | `make place`, runs/trial-placement.rst |
+| setup met at 800 MHz, SS, 5% OCV | not yet run; at 775 MHz after global placement, ideal clocks: WNS -13.6 ps, TNS -147.2 ps at 3ffcc99, and -28.1 ps, -901.9 ps with the chains ordered by clock-gate domain at 380e334 | `make place`, runs/trial-placement.rst, runs/scan-order.rst |
 | hold met at SS and FF | not yet run | |
 | SLVT at most 35% of cells | 0.0% of 62,466 placed cells (no timing repair has used SLVT yet) | `make place` |
 | idle standard-cell power at most 15% of full load | 2.0% (0.278 mW idle, 14.0 mW workload), an estimate before the clock tree with placement parasitics, on an earlier placement of the same netlist (62,349 cells) | `make power-check` |
