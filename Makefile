@@ -58,9 +58,9 @@ SLVT_DESIGN ?= $(BUILD)/final.odb
 UTILIZATION_DESIGN ?= $(BUILD)/place.odb
 POWER_DESIGN ?= $(BUILD)/final.odb
 
-.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check
+.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check clock-report
 
-checks: scan-check xcheck xcheck-netlist slvt-check utilization-check chain-check power-check
+checks: scan-check xcheck xcheck-netlist slvt-check utilization-check chain-check power-check clock-report
 
 scan-check:
 	scripts/scan_check.sh $(SCAN_DESIGN) $(CHECKS)/scan
@@ -108,6 +108,14 @@ chain-check:
 power-check:
 	scripts/power_check.sh $(POWER_DESIGN) $(CHECKS)/power
 
+# Insertion delay and skew on the final database, one corner a session
+clock-report:
+	mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner openroad -exit -no_init -no_splash scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
+	    grep -q "^clock: clk $$corner late port registers .* mean" $(CHECKS)/clock_$$corner.log || { echo "clock-report: no figures at $$corner"; exit 1; }; \
+	    grep '^clock:' $(CHECKS)/clock_$$corner.log; done
+
 # Back end: clock tree, routing, final database, GDS and hand-off views
 # Each stage runs on at most six threads, pinned to the cores in BACKEND_CPUS. Pictures need Qt's offscreen platform.
 
@@ -147,3 +155,10 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD)/final.odb
 
 runs/$(DESIGN)_layout.png: $(BUILD)/final.gds $(FLOW)/picture.py
 	$(PYTHON_EXE) $(FLOW)/picture.py $@
+
+# Sign-off: the level rebuilt to GDS with its views and picture, the sign-off command in full, and the own checks
+.PHONY: signoff
+
+signoff:
+	$(MAKE) gds views picture
+	scripts/signoff.sh

@@ -35,7 +35,7 @@ verdict() {
 }
 
 signoff_sources() {
-    signoff run signoff/tsu.toml --only lock,design,bench,mutants 2>&1 | tee build/ci/signoff_sources.log
+    signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants 2>&1 | tee build/ci/signoff_sources.log
     verdict build/ci/signoff_sources.log
 }
 

@@ -25,23 +25,46 @@ foreach inst [$block getInsts] {
 }
 
 # Root gates and their enable flops at the clock entry
-# The root gates hang directly on clk, each with the enable flop that drives it. We cluster them just north of
-# the clock pin and fix them there, so that every gated trunk starts at the clock entry.
+# The root gates hang directly on clk. Each is driven by an enable flop, through the inverter that the flop's QN
+# output needs. We cluster gates, inverters and flops just north of the clock pin and fix them there, so that
+# every gated trunk starts at the clock entry.
+proc enable_flop {gate} {
+    set driver [net_driver [[$gate findITerm ENA] getNet]]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return $inst
+        }
+        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set driver [net_driver [[$inst findITerm A] getNet]]
+    }
+    return NULL
+}
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set core [$block getCoreArea]
 set row_step [expr {round($row_height * $dbu)}]
 set root_cells {}
+set enable_flops {}
 foreach iterm [[$block findNet clk] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend root_cells $inst
-        set driver [net_driver [[$inst findITerm ENA] getNet]]
-        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE" && [[$driver getInst] findITerm CLK] ne "NULL"} {
-            lappend root_cells [$driver getInst]
-        }
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
     }
+    lappend root_cells $gate
+    set flop [enable_flop $gate]
+    if {$flop eq "NULL"} {
+        continue
+    }
+    set inverter [[net_driver [[$gate findITerm ENA] getNet]] getInst]
+    if {$inverter ne $flop} {
+        lappend root_cells $inverter
+    }
+    lappend root_cells $flop
+    lappend enable_flops $gate $flop
 }
 set row 1
 set x $entry_x
@@ -59,7 +82,17 @@ detailed_placement
 foreach inst $root_cells {
     $inst setPlacementStatus FIRM
 }
-puts "clock: [llength $root_cells] root gates and enable flops at the clock entry"
+puts "clock: [llength $root_cells] root gates, inverters and enable flops at the clock entry"
+
+# Enable flops off the tree builder
+# A root gate's enable is timed against the gate's early clock. On the balanced tree its flop would be clocked
+# about 300 ps later, which the enable path loses, so each flop is clocked from its own gate's clock net instead.
+set enable_clocks {}
+foreach {gate flop} $enable_flops {
+    set iterm [$flop findITerm CLK]
+    lappend enable_clocks $gate $iterm
+    $iterm disconnect
+}
 
 # Register-file clock pins off the tree builder
 # The builder would put the macros on a tree of their own, clocked well ahead of the registers around them.
@@ -90,6 +123,12 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 puts "clock: tree built in [expr {[clock seconds] - $tree_start}] s"
+
+# Enable flops on their gates' clock nets
+foreach {gate iterm} $enable_clocks {
+    $iterm connect [[$gate findITerm CLK] getNet]
+}
+puts "clock: [expr {[llength $enable_clocks] / 2}] enable flops clocked with their root gates"
 
 # Tree walks below a gate, through buffers only or through clock gates as well
 proc tree_nets {net} {
@@ -231,33 +270,36 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Port registers to one depth
-# Port budgets count from the mean clock arrival at the port registers, and each must lie within 30 ps of it.
-# Where a leaf net's port registers arrive early, we move them behind a small buffer of their own. A late port
-# register moves up to the input of its leaf buffer, which is the same gated clock one stage earlier.
+# Port budgets count from the mean clock arrival at the port registers, and each must lie close to it. We aim
+# the port registers at the late end of their spread, 15 ps below the 98th percentile, since a register can only
+# be delayed. Early ones move behind a small buffer of their own on their leaf net, again in later rounds where one
+# buffer is not enough. A late register moves up to the input of its leaf buffer, in the first round only,
+# because the added load slows the upper net's other registers and later moves then undo earlier ones.
 set port_clock_pins {}
 foreach inst [port_registers clk] {
     lappend port_clock_pins [sta::find_pin "[[sta::sta_to_db_inst $inst] getName]/CLK"]
 }
 set delay_buffer BUFx2_ASAP7_75t_$vt_primary
 set port_window 15.0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     sync_arrivals
     set times {}
     foreach pin $port_clock_pins {
         lappend times [late_arrival $pin]
     }
-    set center [mean $times]
+    set sorted [lsort -real $times]
+    set target [expr {[lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]] - $port_window}]
     array unset early
     set late {}
     foreach pin $port_clock_pins time $times {
-        if {$time < $center - $port_window} {
+        if {$time < $target - $port_window} {
             lappend early([[sta::sta_to_db_pin $pin] getNet]) $pin
-        } elseif {$time > $center + 2 * $port_window} {
+        } elseif {$time > $target + 2 * $port_window && $round == 1} {
             lappend late [sta::sta_to_db_pin $pin]
         }
     }
-    puts "clock: round $round, port registers [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps around [format %.1f $center], [array size early] leaf nets early, [llength $late] registers late"
-    if {$round == 4 || (![array size early] && ![llength $late])} {
+    puts "clock: round $round, port registers [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps, mean [format %.1f [mean $times]], target [format %.1f $target], [array size early] leaf nets early, [llength $late] registers late"
+    if {$round == 6 || (![array size early] && ![llength $late])} {
         break
     }
     set index 0

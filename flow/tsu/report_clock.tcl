@@ -21,6 +21,10 @@ proc clock_arrival {pin side} {
     return [sta::time_sta_ui [$path arrival]]
 }
 
+# Late arrivals come from the slow corner and early ones from the fast, unless a session of one corner says otherwise
+if {![info exists clock_report_sides]} {
+    set clock_report_sides {max slow min fast}
+}
 sta::worst_slack_cmd max
 foreach clock_name {clk pmc_clk} {
     set port_set {}
@@ -28,7 +32,7 @@ foreach clock_name {clk pmc_clk} {
         dict set port_set $inst 1
     }
 
-    foreach side {max min} corner {slow fast} {
+    foreach {side corner} $clock_report_sides {
         set port_times {}
         set times {}
         set macro_times {}
@@ -47,10 +51,11 @@ foreach clock_name {clk pmc_clk} {
                 lappend port_times $time
             }
         }
-        report_spread "$clock_name $corner port registers" $port_times
-        report_spread "$clock_name $corner all registers" $times
+        set label "$clock_name $corner [expr {$side eq "max" ? "late" : "early"}]"
+        report_spread "$label port registers" $port_times
+        report_spread "$label all registers" $times
         if {[llength $macro_times]} {
-            report_spread "$clock_name $corner register files" $macro_times
+            report_spread "$label register files" $macro_times
         }
     }
 }

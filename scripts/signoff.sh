@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Full sign-off of the built level: the sign-off command in every mode and corner, then the project's own checks.
+# An own check that fails counts as open where signoff/pending holds a row under its name.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+signoff run signoff/tsu.toml 2>&1 | tee "$log_dir/signoff.log"
+verdict=$(tail -n 1 "$log_dir/signoff.log")
+
+passed=()
+open=()
+failed=()
+for check in scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check clock-report; do
+    echo "=== $check"
+    if make --no-print-directory "$check" > "$log_dir/$check.log" 2>&1; then
+        passed+=("$check")
+    elif grep -q "^$check[[:space:]]" signoff/pending 2>/dev/null; then
+        open+=("$check")
+    else
+        failed+=("$check")
+    fi
+    tail -n 8 "$log_dir/$check.log"
+done
+
+echo "sign-off command: $verdict"
+echo "own checks passed: ${passed[*]:-none}"
+echo "own checks open: ${open[*]:-none}"
+echo "own checks failed: ${failed[*]:-none}"
+case "$verdict" in
+    "SIGNOFF PASS"*) ;;
+    "SIGNOFF OPEN"*) ;;
+    *) exit 1 ;;
+esac
+[ ${#failed[@]} -eq 0 ]
