@@ -207,6 +207,35 @@ enable flops reset to one, so the synchronous reset reaches every flop. When
 idle, only the intake and arrival-port valid registers, the enable flops,
 the busy counter's input and the ``pmc_clk`` domain toggle.
 
+Clock tree
+----------
+
+The tree is built by OpenROAD from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``
+cells, with clock wires estimated on M5 where they are routed. The six root
+gates, their enable flops and the inverters behind the flops' ``QN`` outputs
+are placed in a cluster just north of the clock pin before the tree is
+built. The builder then sees only the gates. Each enable flop is clocked
+from its own gate's clock net, so the gate's enable check compares two
+clocks of the same depth (about 150 ps at SS). On the balanced tree the flop
+would be clocked about 300 ps after its gate, and the enable path would lose
+that time.
+
+The sixteen macros are also taken off the builder, which would put them on a
+tree of their own well ahead of the registers. Each pair of macros gets a
+``BUFx12`` in its bank channel, tapped from the bank gate's tree where the
+clock arrives about 100 ps before the bank's registers. The macros' inputs
+then need few hold buffers, and their read data, about 240 ps after the
+clock, still arrives after the hold time of the read registers.
+
+Port budgets count from the mean clock arrival at the port registers, so
+every port register must lie close to that mean (sign-off allows 5% of the
+period on ASAP7). After the tree, the port registers are aimed at 15 ps
+below the 98th percentile of their arrivals. A register that arrives more
+than 15 ps before that target moves behind a ``BUFx2`` of its own on its
+leaf net, in repeated rounds, and the few that arrive more than 30 ps after
+it move up one buffer stage in the first round. On the first full run this
+took the port registers from 48 ps to 24 ps from their mean at SS.
+
 Reset
 -----
 

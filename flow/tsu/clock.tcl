@@ -242,7 +242,8 @@ foreach pair [lsort [array names pairs]] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $tap
-    set pair_clock [odb::dbNet_create $block $name]
+    # The net must not share the buffer's name, which the written Verilog cannot hold.
+    set pair_clock [odb::dbNet_create $block ${name}_net]
     $pair_clock setSigType CLOCK
     [$buffer findITerm Y] connect $pair_clock
     foreach iterm $pairs($pair) {
