@@ -221,9 +221,11 @@ would be clocked about 300 ps after its gate, and the enable path would lose
 that time.
 
 The sixteen macros are also taken off the builder, which would put them on a
-tree of their own well ahead of the registers. Each pair of macros gets a
-``BUFx12`` in its bank channel, tapped from the bank gate's tree where the
-clock arrives about 100 ps before the bank's registers. The macros' inputs
+tree of their own well ahead of the registers. Each macro gets a ``BUFx12``
+in its bank channel, tapped from the bank gate's tree where the clock
+arrives about 100 ps before the bank's registers. The two clock pins of a
+macro load 50 fF, so one buffer for two macros gave 126 ps of clock slew at
+SS. The macros' inputs
 then need few hold buffers, and their read data, about 240 ps after the
 clock, still arrives after the hold time of the read registers.
 

@@ -184,12 +184,13 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # Register-file clocks back on the tree
-# Each pair of macros gets a buffer of its own in the bank channel, hung on the bank gate's tree where the clock
-# reaches the macros about 100 ps ahead of the bank's registers. The macros then need few hold buffers on their
-# inputs, and their read data, 240 ps after the clock, still reaches the read registers after their hold time.
+# Each macro gets a buffer of its own in the bank channel, hung on the bank gate's tree where the clock reaches
+# the macros about 100 ps ahead of the bank's registers. A macro's two clock pins load 50 fF, so a buffer shared
+# by two macros gave 126 ps of clock slew at SS. The macros then need few hold buffers on their inputs, and
+# their read data, 240 ps after the clock, still reaches the read registers after their hold time.
 # The wire from the tap to the channel is long, so we measure the arrival at the macros and move the tap twice.
 set macro_lead 100.0
-set pair_buffer BUFx12_ASAP7_75t_$vt_primary
+set macro_buffer BUFx12_ASAP7_75t_$vt_primary
 proc driver_arrival {net} {
     set driver [net_driver $net]
     return [late_arrival [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
@@ -211,13 +212,13 @@ proc nearest_tap {net target} {
 }
 foreach {iterm net} $macro_clocks {
     regexp {slice[^0-9]*([0-9]+)} [[$iterm getInst] getName] -> slice
-    set pair "[$net getName] [expr {$slice / 2}]"
-    lappend pairs($pair) $iterm
-    set pair_net($pair) $net
+    set macro "[$net getName] $slice"
+    lappend macro_pins($macro) $iterm
+    set macro_net($macro) $net
 }
 sync_arrivals
-foreach pair [lsort [array names pairs]] {
-    set net $pair_net($pair)
+foreach macro [lsort [array names macro_pins]] {
+    set net $macro_net($macro)
     if {![info exists bank_mean([$net getName])]} {
         set times {}
         foreach pin [tree_registers $net] {
@@ -227,45 +228,45 @@ foreach pair [lsort [array names pairs]] {
         }
         set bank_mean([$net getName]) [mean $times]
     }
-    set macro_target($pair) [expr {$bank_mean([$net getName]) - $macro_lead}]
-    set tap [nearest_tap $net [expr {$macro_target($pair) - 35.0}]]
+    set macro_target($macro) [expr {$bank_mean([$net getName]) - $macro_lead}]
+    set tap [nearest_tap $net [expr {$macro_target($macro) - 35.0}]]
 
     set x 0
     set y 0
-    foreach iterm $pairs($pair) {
+    foreach iterm $macro_pins($macro) {
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / [llength $pairs($pair)]}]
-        set y [expr {$y + $pin_y / [llength $pairs($pair)]}]
+        set x [expr {$x + $pin_x / [llength $macro_pins($macro)]}]
+        set y [expr {$y + $pin_y / [llength $macro_pins($macro)]}]
     }
-    set name [regsub -all {[^A-Za-z0-9]+} "macro_clock_$pair" _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pair_buffer] $name]
+    set name [regsub -all {[^A-Za-z0-9]+} "macro_clock_$macro" _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $tap
     # The net must not share the buffer's name, which the written Verilog cannot hold.
-    set pair_clock [odb::dbNet_create $block ${name}_net]
-    $pair_clock setSigType CLOCK
-    [$buffer findITerm Y] connect $pair_clock
-    foreach iterm $pairs($pair) {
-        $iterm connect $pair_clock
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $macro_pins($macro) {
+        $iterm connect $buffer_net
     }
-    set pair_input($pair) [$buffer findITerm A]
+    set macro_input($macro) [$buffer findITerm A]
 }
 global_connect
 for {set round 1} {$round <= 3} {incr round} {
     sync_arrivals
-    foreach pair [lsort [array names pairs]] {
+    foreach macro [lsort [array names macro_pins]] {
         set times {}
-        foreach iterm $pairs($pair) {
+        foreach iterm $macro_pins($macro) {
             lappend times [late_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
         }
-        set error [expr {[mean $times] - $macro_target($pair)}]
-        set tap [$pair_input($pair) getNet]
-        puts "clock: round $round, macros $pair at [format %.1f [mean $times]] ps for [format %.1f $macro_target($pair)], tap [$tap getName]"
+        set error [expr {[mean $times] - $macro_target($macro)}]
+        set tap [$macro_input($macro) getNet]
+        puts "clock: round $round, macros $macro at [format %.1f [mean $times]] ps for [format %.1f $macro_target($macro)], tap [$tap getName]"
         if {abs($error) > 10.0 && $round < 3} {
-            set better [nearest_tap $pair_net($pair) [expr {[driver_arrival $tap] - $error}]]
-            $pair_input($pair) disconnect
-            $pair_input($pair) connect $better
+            set better [nearest_tap $macro_net($macro) [expr {[driver_arrival $tap] - $error}]]
+            $macro_input($macro) disconnect
+            $macro_input($macro) connect $better
         }
     }
 }
