@@ -117,11 +117,15 @@ clock-report:
 	    grep '^clock:' $(CHECKS)/clock_$$corner.log; done
 
 # Back end: clock tree, routing, final database, GDS and hand-off views
-# Each stage runs on at most six threads, pinned to the cores in BACKEND_CPUS. Pictures need Qt's offscreen platform.
+# Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on ten in ROUTE_CPUS.
+# Results repeat exactly only at the same thread counts. Pictures need Qt's offscreen platform.
 
 BACKEND_CPUS ?= 9-14
 BACKEND_THREADS ?= 6
 BACKEND_RUN = TSU_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash
+ROUTE_CPUS ?= 5-14
+ROUTE_THREADS ?= 10
+ROUTE_RUN = TSU_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS) openroad -exit -no_init -no_splash
 export PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
 
@@ -139,7 +143,7 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLO
 
 # Global routing writes grt.odb on the way, and detailed routing starts only where it left no overflow
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLOW)/congestion_picture.py
-	$(BACKEND_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
+	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
 $(BUILD)/final.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
 	$(BACKEND_RUN) -log $(BUILD)/final.log $(FLOW)/final.tcl

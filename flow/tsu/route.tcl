@@ -75,18 +75,24 @@ close $map
 exec $::env(PYTHON_EXE) [file join [file dirname [info script]] congestion_picture.py] \
     [file join $build_dir grt_congestion.csv] [file join $build_dir grt_congestion.png]
 
-# Repair against global-route parasitics
+# Timing at global route, before repair
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Repair
+# Repairs are judged with placement parasitics. With global-route parasitics every inserted buffer reroutes its
+# nets at once, and hold repair on the first full run had not ended after 35 minutes. The moved and new cells are
+# routed incrementally afterwards, and the timing below is read with global-route parasitics again.
 # Scan enable is released for electrical repair only, since its tree is timed by the shift mode at 100 MHz.
 # SLVT serves setup repair only, and hold buffers stay in LVT and RVT.
 set repair_start [clock seconds]
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_iterations 1000
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10

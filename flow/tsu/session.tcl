@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 if {[info exists ::env(TSU_BUILD_DIR)] && $::env(TSU_BUILD_DIR) ne ""} {
     set build_dir [file normalize $::env(TSU_BUILD_DIR)]
 }
-set_thread_count [expr {min($threads, 6)}]
+set_thread_count $threads
 
 # The platform's RVT FF library has XOR and half-adder arcs that its SS library lacks, which STA-1111 lists for every such cell.
 source [file join $platform_dir liberty_suppressions.tcl]
