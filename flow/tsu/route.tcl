@@ -84,11 +84,13 @@ report_tns -min -digits 1
 
 # Repair
 # Repairs are judged with placement parasitics. With global-route parasitics every inserted buffer reroutes its
-# nets at once, and hold repair on the first full run had not ended after 35 minutes. The moved and new cells are
-# routed incrementally afterwards, and the timing below is read with global-route parasitics again.
+# nets at once, and hold repair on the first full run had not ended after 35 minutes. The router follows the
+# changes from before the first repair, since a net that it has not seen crashes it in detailed placement, and
+# routes them all at the end. The timing below is read with global-route parasitics again.
 # Scan enable is released for electrical repair only, since its tree is timed by the shift mode at 100 MHz.
 # SLVT serves setup repair only, and hold buffers stay in LVT and RVT.
 set repair_start [clock seconds]
+global_route -start_incremental
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -96,7 +98,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_iterations 1000
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 detailed_placement
 tee -variable final_route_log [list global_route -end_incremental \
     -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
