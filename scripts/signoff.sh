@@ -1,28 +1,43 @@
 #!/usr/bin/env bash
-# Full sign-off of the built level: the sign-off command in every mode and corner, then the project's own checks.
-# An own check that fails counts as open where signoff/pending holds a row under its name.
+# Full sign-off of the built level: the sign-off command in every mode and corner, and beside it the project's
+# own checks. An own check that fails counts as open where signoff/pending holds a row under its name.
 set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
+checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check clock-report"
+
+# Own checks, one after another, beside the sign-off command
+(
+    for check in $checks; do
+        if make --no-print-directory "$check" > "$log_dir/$check.log" 2>&1; then
+            echo pass > "$log_dir/$check.status"
+        else
+            echo fail > "$log_dir/$check.status"
+        fi
+    done
+) &
+own_pid=$!
 
 signoff run signoff/tsu.toml 2>&1 | tee "$log_dir/signoff.log"
 verdict=$(tail -n 1 "$log_dir/signoff.log")
+wait $own_pid
 
 passed=()
 open=()
 failed=()
-for check in scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check clock-report; do
+for check in $checks; do
     echo "=== $check"
-    if make --no-print-directory "$check" > "$log_dir/$check.log" 2>&1; then
+    tail -n 8 "$log_dir/$check.log"
+    status=$(cat "$log_dir/$check.status" 2>/dev/null || echo fail)
+    if [ "$status" = pass ]; then
         passed+=("$check")
     elif grep -q "^$check[[:space:]]" signoff/pending 2>/dev/null; then
         open+=("$check")
     else
         failed+=("$check")
     fi
-    tail -n 8 "$log_dir/$check.log"
 done
 
 echo "sign-off command: $verdict"
