@@ -101,6 +101,19 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 tee -variable final_route_log [list global_route -end_incremental \
     -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
+
+# Setup repair with global-route parasitics
+# Routed clock nets that cross the banks detour around them, so setup reads about 120 ps worse here than with
+# placement parasitics. Setup repair with the router in the loop takes about five minutes, while hold repair
+# so did not end, and hold is left to the routed database.
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
+repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 300
+global_route -start_incremental
+detailed_placement
+tee -variable final_route_log [list global_route -end_incremental \
+    -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
 puts "route: repair at global route took [expr {[clock seconds] - $repair_start}] s"
 
 # Timing at global route
@@ -131,7 +144,6 @@ if {$overflow != 0} {
 set detail_start [clock seconds]
 detailed_route \
     -output_drc [file join $build_dir route_drc.rpt] \
-    -top_routing_layer [lindex $signal_layers 1] \
     -droute_end_iter 64 \
     -drc_report_iter_step 5 \
     -verbose 1
