@@ -357,7 +357,8 @@ The result of a tile instruction is the one that program order gives. A
 store or an array operand always carries the row as it stands after every
 older micro-op that writes it and before every younger one.
 
-Each completion is sent exactly once, on either lane. The order of
+Each completion is sent exactly once. Lane 0 carries the even ROB ids and
+lane 1 the odd ones, so bit 0 of each lane's ``rob_id`` is fixed. The order of
 completions on ``rob_`` is free. Two completions can be sent in one cycle,
 and nothing is lost when more become ready in a cycle than the two lanes
 carry, because the block keeps a pending bit for each of the 256 ROB ids.

@@ -20,7 +20,10 @@ checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check ut
 ) &
 own_pid=$!
 
-signoff run signoff/tsu.toml 2>&1 | tee "$log_dir/signoff.log"
+# SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv, for a run whose figures are to be kept
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+signoff run signoff/tsu.toml "${record[@]}" 2>&1 | tee "$log_dir/signoff.log"
 verdict=$(tail -n 1 "$log_dir/signoff.log")
 wait $own_pid
 
