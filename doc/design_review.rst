@@ -32,7 +32,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - ``l1_store_ready`` drives the store output register's advance
        directly.
-     - bench ``backpressure`` (store order and hold under random ready); placed timing of ``l1_store_ready``
+     - bench ``backpressure`` (store order and hold under random ready); routed timing of ``l1_store_ready`` (sign-off ``slack``)
    * - DR-3
      - A same-bank A/C pair selected in cycle 0 leaves in cycle 5. A B row
        of the other bank selected in cycle 1 reaches the operand register for
@@ -56,7 +56,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - The issue register holds a read address and enable for each bank and
        drives the macro pins directly.
-     - RTL assertion on five cycles from selection to port; placed timing of the issue-to-macro path
+     - RTL assertion on five cycles from selection to port; routed timing of the issue-to-macro path (sign-off ``slack`` in ``make signoff``)
    * - DR-6
      - A product's first row frees the old C when its count reaches zero,
        before rows 1 to 15 are renamed. A tile zero reuses the tile, and the
@@ -93,13 +93,13 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - Every port register sits one root gate below the clock entry, and the
        intake's gate is enabled throughout functional operation.
-     - sign-off clocks check (port skew) after the clock tree
+     - sign-off ``clocks`` check (port registers near their mean) in ``make signoff``; ``make clock-report`` gives the port-register and block-wide arrivals at each corner
    * - DR-11
      - Each bank mouth passes 512 load wires and 512 store wires. With 15 um
        channels 87% of the vertical tracks are used before straps.
      - medium
      - Channels about 25 um wide, checked on the global-route congestion map.
-     - global-route overflow and congestion map of the routed run
+     - global-route overflow and congestion map of the route stage (``runs/first-full-pass.rst``)
    * - DR-12
      - An A/C row renamed in the cycle in which its A row is written reads
        the scoreboard before the write lands, enters the queue not ready,
