@@ -73,7 +73,7 @@ module tsu_pmc_port (
   // The held count changes only when a request is taken, and never through a
   // core reset, so the pmc_clk side always loads one whole count.
   held_steady: assert property (@(posedge clock)
-    !$past(core_request && !core_acknowledge) |-> $stable(held_count));
+    $past(core_request && !core_acknowledge) || $stable(held_count));
 
   // pmc_clk side
   tsu_sync acknowledge_sync (

@@ -3,7 +3,9 @@ Runs
 
 One line for each run of the flow that decided something. Times are at the
 slow corner (SS, 0.63 V, 100 C) with 5% OCV and 38.7 ps setup uncertainty,
-ideal clocks before the clock tree. Cells exclude taps and end caps.
+ideal clocks before the clock tree, and hold at the flow's corners unless a
+row says otherwise. The full pass gives sign-off's figures, with extracted
+parasitics. Cells exclude taps and end caps.
 
 .. list-table::
    :header-rows: 1
@@ -60,4 +62,26 @@ ideal clocks before the clock tree. Cells exclude taps and end caps.
      - 72,427
      - 15,388
 
-Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``.
+   * - port registers aimed at the late end, enable flops on their gates
+     - 078e105
+     - clock tree with setup and hold repair
+     - +13.1
+     - 0
+     - +5.8
+     - not run
+     - not run
+     - 77,035
+     - not reported
+   * - first full pass, ``make signoff``
+     - 1888042 (route), f4813b5 (sign-off)
+     - GDS and the whole sign-off; FAIL in slack, clocks and electrical
+     - -91.4
+     - -4,967
+     - -92.5 at SS, -77.6 at FF (func); -310 at SS (shift)
+     - 0
+     - 0 (router and deck)
+     - 77,171
+     - 11,083
+
+Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
+``clock-tree-ports.rst``, ``first-full-pass.rst``.

@@ -16,12 +16,19 @@ view.load_layout(gds, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 
-# Metal drawing layers and the die area only; cell boundaries, wells, implants and Vt layers hide the wiring
-shown = {(layer, 0) for layer in (20, 30, 40, 50, 60, 70, 80, 90)} | {(235, 5)}
+# Signal metals M3 to M7 only, each in a colour of its own. M1, M2 and the supply mesh on M8 and M9 cover
+# the cells at this scale, and the macros have no layout of their own, so they show as dark columns.
+colours = {30: 0x2f6fff, 40: 0xff3b3b, 50: 0x2fbf4f, 60: 0xffb000, 70: 0xc050ff}
 entry = view.begin_layers()
 while not entry.at_end():
     props = entry.current()
-    props.visible = (props.source_layer, props.source_datatype) in shown
+    layer = props.source_layer
+    props.visible = props.source_datatype == 0 and layer in colours
+    if props.visible:
+        props.fill_color = colours[layer]
+        props.frame_color = colours[layer]
+        props.dither_pattern = 0
+        props.transparent = True
     view.set_layer_properties(entry, props)
     entry.next()
 view.set_config("background-color", "#000000")
