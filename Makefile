@@ -58,9 +58,9 @@ SLVT_DESIGN ?= $(BUILD)/final.odb
 UTILIZATION_DESIGN ?= $(BUILD)/place.odb
 POWER_DESIGN ?= $(BUILD)/final.odb
 
-.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check clock-report
+.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report
 
-checks: scan-check xcheck xcheck-netlist slvt-check utilization-check chain-check power-check clock-report
+checks: scan-check xcheck xcheck-netlist assert-check slvt-check utilization-check chain-check power-check clock-report
 
 scan-check:
 	scripts/scan_check.sh $(SCAN_DESIGN) $(CHECKS)/scan
@@ -87,6 +87,17 @@ xcheck-bad:
 	    echo "xcheck-bad: the check passed the RTL without the skid buffer reset"; exit 1; fi
 	grep -q '^XCHECK FAIL after reset .* uop_ready=' $(CHECKS)/xcheck_bad.log
 	@echo "xcheck-bad: the four-state check finds the missing reset as it should"
+
+assert-check:
+	scripts/assert_check.sh $(CHECKS)/assert
+
+# The RTL whose result registers load in every cycle must fire the result_held assertion
+assert-check-bad:
+	mkdir -p $(CHECKS)
+	if scripts/assert_check.sh $(CHECKS)/assert_bad tests/faults/result_load_always.patch > $(CHECKS)/assert_bad.log 2>&1; then \
+	    echo "assert-check-bad: the bench passed RTL that loads the result registers in every cycle"; exit 1; fi
+	grep -q 'result_held' $(CHECKS)/assert_bad.log
+	@echo "assert-check-bad: the assertion run finds the result registers loading without a valid result as it should"
 
 slvt-check:
 	mkdir -p $(CHECKS)

@@ -40,7 +40,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - high
      - In the cycle after a same-bank pair is selected, only a store from
        the other bank can be picked.
-     - bench ``bank_pairs`` (operand data of each pair); RTL assertion on one row per cycle
+     - bench ``bank_pairs`` (operand data of each pair); RTL assertion on one row per cycle, run by ``make assert-check``
    * - DR-4
      - Root gates enabled only from the intake. A result returning long after
        the last micro-op, or a load row from an idle L1, finds its registers
@@ -56,7 +56,7 @@ test or run that covers it. Bench runs are named by their plusargs.
      - medium
      - The issue register holds a read address and enable for each bank and
        drives the macro pins directly.
-     - RTL assertion on five cycles from selection to port; routed timing of the issue-to-macro path (sign-off ``slack`` in ``make signoff``)
+     - RTL assertion on five cycles from selection to port, run by ``make assert-check``; routed timing of the issue-to-macro path (sign-off ``slack`` in ``make signoff``)
    * - DR-6
      - A product's first row frees the old C when its count reaches zero,
        before rows 1 to 15 are renamed. A tile zero reuses the tile, and the

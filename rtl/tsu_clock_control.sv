@@ -24,10 +24,19 @@ module tsu_clock_control (
 );
 
   logic [1:0] results_in_flight;
+  logic       enable_reset_n;
 
   // internal reset
   always_ff @(posedge clock) begin
     reset <= !rst_n;
+  end
+
+  // The enable flops are clocked early, with their root gates, so they take
+  // their reset from a register of their own beside them rather than from
+  // the block-wide reset net. It holds the opposite polarity so that
+  // synthesis does not merge it with the reset register.
+  always_ff @(posedge clock) begin
+    enable_reset_n <= rst_n;
   end
 
   // results in flight for each bank
@@ -36,7 +45,7 @@ module tsu_clock_control (
 
   // enable flops
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (!enable_reset_n) begin
       scheduler_enable <= 1'b1;
       bank_enable <= 2'b11;
       operand_enable <= 1'b1;

@@ -253,4 +253,9 @@ module tsu_operand_stage
   pair_distance: assert property (@(posedge port_clock) disable iff (reset)
     !$past(issue_valid && issue_op == OP_AC && issue_pair, 4) || array_valid);
 
+  // The result registers load only with a valid result, since their clock
+  // gate follows the valid pin to keep them still while idle.
+  result_held: assert property (@(posedge port_clock) disable iff (reset)
+    $past(array_result_valid) || ($stable(port_tag) && $stable(result_data)));
+
 endmodule

@@ -47,6 +47,7 @@ signoff_early() {
 mkdir -p build/ci
 
 step sources signoff_sources
+step assertions make assert-check
 step place make THREADS="$threads" place
 step early signoff_early
 step floorplan make check-floorplan

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 log_dir=build/signoff_logs
 mkdir -p "$log_dir"
-checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad slvt-check utilization-check chain-check power-check clock-report"
+checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report"
 
 # Own checks, one after another, beside the sign-off command
 (
