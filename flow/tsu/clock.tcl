@@ -111,15 +111,13 @@ foreach inst [$block getInsts] {
 
 # Tree
 # Non-default rules on the tree's nets make global routing stop with GRT-0183 during repair, so we leave them off.
-# Leaf gates with few registers get shallow trees, which left them up to 100 ps behind their neighbours in the
-# scan chains, so the builder balances the number of levels below every gate.
+# The builder balances the gated branches by the insertion delay below each gate.
 set clock_buffers [list BUFx4_ASAP7_75t_$vt_primary BUFx8_ASAP7_75t_$vt_primary BUFx12_ASAP7_75t_$vt_primary]
 set tree_start [clock seconds]
 clock_tree_synthesis \
     -buf_list $clock_buffers \
     -root_buf BUFx12_ASAP7_75t_$vt_primary \
     -sink_clustering_enable \
-    -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
 puts "clock: tree built in [expr {[clock seconds] - $tree_start}] s"
@@ -161,22 +159,6 @@ proc tree_registers {net} {
     }
     return $registers
 }
-# Late clock arrival at a pin, after sync_arrivals has brought the parasitics and arrivals up to date
-proc sync_arrivals {} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-}
-proc late_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-        return ""
-    }
-    return [sta::time_sta_ui [$path arrival]]
-}
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # Timing against the built tree
 # The port budgets follow the tree, so the constraints are read again now that it exists.
 set ::clock_tree_built 1
@@ -272,53 +254,46 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Port registers to one depth
-# Port budgets count from the mean clock arrival at the port registers, and each must lie close to it. We aim
-# the port registers at the late end of their spread, 15 ps below the 98th percentile, since a register can only
-# be delayed. Early ones move behind a small buffer of their own on their leaf net, again in later rounds where one
-# buffer is not enough. A late register moves up to the input of its leaf buffer, in the first round only,
-# because the added load slows the upper net's other registers and later moves then undo earlier ones.
-set port_clock_pins {}
-foreach inst [port_registers clk] {
-    lappend port_clock_pins [sta::find_pin "[[sta::sta_to_db_inst $inst] getName]/CLK"]
-}
-set delay_buffer BUFx2_ASAP7_75t_$vt_primary
-set port_window 15.0
-for {set round 1} {$round <= 6} {incr round} {
+set port_clock_pins [port_clock_pins clk]
+balance_port_registers port_clock 6
+
+# pmc_clk insertion delay
+# Scan shift drives clk and pmc_clk from one tester clock, so the paths between the two domains are timed there,
+# and on the first routed run the small pmc_clk tree reached its registers about 420 ps before clk's tree reached
+# the port registers. A chain of buffers at the pmc_clk entry brings the two means together. The first stage
+# measures the delay of one stage, and the later rounds add what the remaining gap needs.
+set pmc_clock_pins [port_clock_pins pmc_clk]
+set chain_buffer BUFx4_ASAP7_75t_$vt_primary
+set stages 0
+set stage_delay 0.0
+set last_mean ""
+for {set round 1} {$round <= 5} {incr round} {
     sync_arrivals
-    set times {}
-    foreach pin $port_clock_pins {
-        lappend times [late_arrival $pin]
-    }
-    set sorted [lsort -real $times]
-    set target [expr {[lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]] - $port_window}]
-    array unset early
-    set late {}
-    foreach pin $port_clock_pins time $times {
-        if {$time < $target - $port_window} {
-            lappend early([[sta::sta_to_db_pin $pin] getNet]) $pin
-        } elseif {$time > $target + 2 * $port_window && $round == 1} {
-            lappend late [sta::sta_to_db_pin $pin]
+    set clk_mean [mean [lmap pin $port_clock_pins {late_arrival $pin}]]
+    set pmc_mean [mean [lmap pin $pmc_clock_pins {late_arrival $pin}]]
+    if {$stages == 1} {
+        set stage_delay [expr {$pmc_mean - $last_mean}]
+        if {$stage_delay < 1.0} {
+            error "clock: a buffer at the pmc_clk entry added [format %.1f $stage_delay] ps"
         }
     }
-    puts "clock: round $round, port registers [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps, mean [format %.1f [mean $times]], target [format %.1f $target], [array size early] leaf nets early, [llength $late] registers late"
-    if {$round == 6 || (![array size early] && ![llength $late])} {
+    set gap [expr {$clk_mean - $pmc_mean}]
+    puts "clock: round $round, pmc_clk port registers at [format %.1f $pmc_mean] ps, clk port registers at [format %.1f $clk_mean], $stages stages"
+    if {$gap < 10.0 || $round == 5} {
         break
     }
-    set index 0
-    foreach net [array names early] {
-        set name port_clock_${round}_[incr index]
-        insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $early($net) \
-            -buffer_name $name -net_name $name
+    set add 1
+    if {$stages > 0} {
+        set add [expr {max(1, int($gap / $stage_delay))}]
     }
-    foreach iterm $late {
-        set leaf [[net_driver [$iterm getNet]] getInst]
-        if {[string match BUF* [[$leaf getMaster] getName]]} {
-            set upper [[$leaf findITerm A] getNet]
-            $iterm disconnect
-            $iterm connect $upper
-        }
+    for {set stage 0} {$stage < $add} {incr stage} {
+        incr stages
+        set name pmc_clock_delay_$stages
+        insert_buffer -buffer_cell $chain_buffer -net [sta::find_net pmc_clk] -buffer_name $name -net_name $name
     }
+    set last_mean $pmc_mean
 }
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

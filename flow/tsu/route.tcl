@@ -75,6 +75,38 @@ close $map
 exec $::env(PYTHON_EXE) [file join [file dirname [info script]] congestion_picture.py] \
     [file join $build_dir grt_congestion.csv] [file join $build_dir grt_congestion.png]
 
+# Clock detours
+# A clock net whose guides run much longer than its pins' bounding box has been taken round a bank, which the
+# tree was not balanced for.
+set detours {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box dx] > $step_x || [$box dy] > $step_y} {
+            set length [expr {$length + max([$box dx], [$box dy])}]
+        }
+    }
+    if {$span > 20 * $step_x && $length > 2 * $span} {
+        lappend detours [list [$net getName] [expr {double($length) / $span}] [expr {$span / [$block getDbUnitsPerMicron]}]]
+    }
+}
+puts "route: [llength $detours] clock nets with guides over twice their pins' half perimeter"
+foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 9] {
+    puts [format "route:   %s, %.1f times its %.1f um" {*}$detour]
+}
+
 # Timing at global route, before repair
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -91,6 +123,17 @@ report_tns -min -digits 1
 # SLVT serves setup repair only, and hold buffers stay in LVT and RVT.
 set repair_start [clock seconds]
 global_route -start_incremental
+
+# Port registers again, on global-route parasitics
+# The routed clock wires do not run as the tree's estimate had them, so the port registers are brought back
+# together before the repairs, with the same rounds as after the tree.
+# The buffer insertion legalizes each new cell, which needs the detailed placer set up first.
+# The placement is legal, so nothing moves.
+detailed_placement
+set parasitics_update {estimate_parasitics -global_routing}
+balance_port_registers port_clock_route 4
+set parasitics_update {estimate_parasitics -placement}
+
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -104,3 +104,165 @@ proc port_registers {clock_name} {
     }
     return [lmap inst [dict keys $found] {expr {[string match ICG* [[$inst cell] name]] ? [continue] : $inst}}]
 }
+
+# Parasitics extracted from the routed layout, read at both corners
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+proc read_extracted {name} {
+    global build_dir platform_dir
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef [file join $build_dir $name.spef]
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $build_dir $name.spef]
+    }
+}
+
+# Repairs on a routed database
+# Each cell is recorded with its master, place, orientation and nets before a repair. A cell that the repair adds,
+# removes, moves or resizes, or whose pins change nets, loses the wires of every net it touches, and detailed
+# routing redraws them.
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $states
+}
+proc changed_nets {before after} {
+    set dirty {}
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach net [lindex $state 3] {
+            dict set dirty $net 1
+        }
+        if {[dict exists $before $name]} {
+            foreach net [lindex [dict get $before $name] 3] {
+                dict set dirty $net 1
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            foreach net [lindex $state 3] {
+                dict set dirty $net 1
+            }
+        }
+    }
+    return [dict keys $dirty]
+}
+proc remove_wires {names} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    return $removed
+}
+
+# Detailed placement that moves only new and resized cells, since the others are locked around it
+proc legalize_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Late clock arrival at a pin, after sync_arrivals has brought the parasitics and arrivals up to date
+# Parasitics are estimated from placement unless a stage sets parasitics_update to another source, or to nothing
+# once extracted parasitics are read.
+set parasitics_update {estimate_parasitics -placement}
+proc sync_arrivals {} {
+    global parasitics_update
+    if {[llength $parasitics_update]} {
+        {*}$parasitics_update
+    }
+    sta::worst_slack_cmd max
+}
+proc late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc port_clock_pins {clock_name} {
+    set pins {}
+    foreach inst [port_registers $clock_name] {
+        lappend pins [sta::find_pin "[[sta::sta_to_db_inst $inst] getName]/CLK"]
+    }
+    return $pins
+}
+
+# Port registers to one depth
+# Port budgets count from the mean clock arrival at the port registers, and each must lie close to it. We aim
+# the port registers at the late end of their spread, 15 ps below the 98th percentile, since a register can only
+# be delayed. Early ones move behind a small buffer of their own on their leaf net, again in later rounds where one
+# buffer is not enough. A late register moves up to the input of its leaf buffer, in the first round only,
+# because the added load slows the upper net's other registers and later moves then undo earlier ones.
+proc balance_port_registers {prefix rounds} {
+    global vt_primary
+    set pins [port_clock_pins clk]
+    set delay_buffer BUFx2_ASAP7_75t_$vt_primary
+    set window 15.0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        sync_arrivals
+        set times {}
+        foreach pin $pins {
+            lappend times [late_arrival $pin]
+        }
+        set sorted [lsort -real $times]
+        set target [expr {[lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]] - $window}]
+        array unset early
+        set late {}
+        foreach pin $pins time $times {
+            if {$time < $target - $window} {
+                lappend early([[sta::sta_to_db_pin $pin] getNet]) $pin
+            } elseif {$time > $target + 2 * $window && $round == 1} {
+                lappend late [sta::sta_to_db_pin $pin]
+            }
+        }
+        puts [format "%s: round %d, port registers %.1f to %.1f ps, mean %.1f, target %.1f, %d leaf nets early, %d registers late" \
+            $prefix $round [lindex $sorted 0] [lindex $sorted end] [mean $times] $target [array size early] [llength $late]]
+        if {$round == $rounds || (![array size early] && ![llength $late])} {
+            break
+        }
+        set index 0
+        foreach net [array names early] {
+            set name ${prefix}_${round}_[incr index]
+            insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $early($net) \
+                -buffer_name $name -net_name $name
+        }
+        foreach iterm $late {
+            set leaf [[net_driver [$iterm getNet]] getInst]
+            if {[string match BUF* [[$leaf getMaster] getName]]} {
+                set upper [[$leaf findITerm A] getNet]
+                $iterm disconnect
+                $iterm connect $upper
+            }
+        }
+    }
+}
