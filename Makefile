@@ -140,10 +140,11 @@ ROUTE_RUN = TSU_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(
 export PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
 
-.PHONY: cts route final gds views picture
+.PHONY: cts route post-route final gds views picture
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+post-route: $(BUILD)/post_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
@@ -156,7 +157,11 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLO
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLOW)/congestion_picture.py
 	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
+# Repair with extracted parasitics, and detailed routing of the nets it changed
+$(BUILD)/post_route.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
+	$(ROUTE_RUN) -log $(BUILD)/post_route.log $(FLOW)/post_route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/post_route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
 	$(BACKEND_RUN) -log $(BUILD)/final.log $(FLOW)/final.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW)/gds.py
@@ -171,9 +176,44 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD)/final.odb
 runs/$(DESIGN)_layout.png: $(BUILD)/final.gds $(FLOW)/picture.py
 	$(PYTHON_EXE) $(FLOW)/picture.py $@
 
-# Sign-off: the level rebuilt to GDS with its views and picture, the sign-off command in full, and the own checks
+# 800 MHz revision: timing ECO rounds on the routed base, then fill, GDS and views from the last round
+ECO := build/$(DESIGN)_800
+ECO_VIEWS := $(ECO)/views
+ECO_RUN = TSU_CLK_PERIOD=1250 TSU_BUILD_DIR=$(ECO)
+ECO_ROUNDS ?= 2
+
+.PHONY: eco eco-gds eco-views
+eco: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds
+eco-views: $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc
+
+$(ECO)/round1.odb: $(BUILD)/final.odb $(FLOW)/session.tcl $(FLOW)/eco.tcl
+	mkdir -p $(ECO)
+	TSU_ECO_ROUND=1 $(ROUTE_RUN) -log $(ECO)/round1.log $(FLOW)/eco.tcl
+
+$(ECO)/round2.odb: $(ECO)/round1.odb
+	TSU_ECO_ROUND=2 $(ROUTE_RUN) -log $(ECO)/round2.log $(FLOW)/eco.tcl
+
+$(ECO)/final.odb: $(ECO)/round$(ECO_ROUNDS).odb $(FLOW)/final.tcl
+	$(ECO_RUN) TSU_FINAL_SOURCE=$< $(BACKEND_RUN) -log $(ECO)/final.log $(FLOW)/final.tcl
+
+$(ECO)/final.gds: $(ECO)/final.odb $(FLOW)/gds.py
+	$(ECO_RUN) $(PYTHON_EXE) $(FLOW)/gds.py > $(ECO)/gds.log
+
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO)/final.odb $(FLOW)/session.tcl $(FLOW)/timing_model.tcl
+	$(ECO_RUN) TSU_CORNER=$* $(BACKEND_RUN) -log $(ECO)/views_$*.log $(FLOW)/timing_model.tcl
+
+# The revision's functional constraints carry its period, since the views are read without the variable
+$(ECO_VIEWS)/$(DESIGN)_func.sdc: constraints/$(DESIGN)_func.sdc $(ECO)/final.odb
+	sed 's/^set clk_period 1290$$/set clk_period 1250/' $< > $@
+	grep -q '^set clk_period 1250$$' $@
+
+$(ECO_VIEWS)/$(DESIGN)_shift.sdc: constraints/$(DESIGN)_shift.sdc $(ECO)/final.odb
+	cp $< $@
+
+# Sign-off: both revisions rebuilt to GDS with their views, the sign-off command in full, and the own checks
 .PHONY: signoff
 
 signoff:
-	$(MAKE) gds views picture
-	scripts/signoff.sh
+	$(MAKE) gds views picture eco-gds eco-views
+	scripts/signoff.sh tsu; base=$$?; scripts/signoff.sh tsu_800 && [ $$base -eq 0 ]

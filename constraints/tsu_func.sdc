@@ -1,7 +1,12 @@
 # tsu functional mode, in ps and fF
 
 # Core clock
-create_clock -name clk -period 1290 [get_ports clk]
+# The 800 MHz revision sets TSU_CLK_PERIOD to 1250 and keeps the base's setup uncertainty.
+set clk_period 1290
+if {[info exists ::env(TSU_CLK_PERIOD)]} {
+    set clk_period $::env(TSU_CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 38.7 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

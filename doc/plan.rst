@@ -229,20 +229,34 @@ SS. The macros' inputs
 then need few hold buffers, and their read data, about 240 ps after the
 clock, still arrives after the hold time of the read registers.
 
-Port budgets count from the mean clock arrival at the port registers, so
-every port register must lie close to that mean (sign-off allows 5% of the
-period on ASAP7). After the tree, the port registers are aimed at 15 ps
-below the 98th percentile of their arrivals. A register that arrives more
-than 15 ps before that target moves behind a ``BUFx2`` of its own on its
-leaf net, in repeated rounds, and the few that arrive more than 30 ps after
-it move up one buffer stage in the first round. On the first full run this
-took the port registers from 48 ps to 24 ps from their mean at SS.
+Sign-off measures each port register against the mean clock arrival over
+every register of the clock, macros included, and allows 5% of the period
+either side. After the tree, the port registers are brought within 25 ps of
+that mean, taken on late arrivals at SS. A register that arrives early moves
+behind a ``BUFx2`` of its own on its leaf net, and one that arrives late
+moves up to the input of its leaf buffer, in repeated rounds. A leaf buffer
+left with no load is removed. Routed clock wires do not run as the tree's
+estimate had them, so the same rounds run twice more: at global routing with
+global-route parasitics, and on the routed database with extracted
+parasitics, ahead of the final repairs.
+
+Scan shift drives ``clk`` and ``pmc_clk`` from one tester clock, so the
+paths between the two domains are timed in shift mode. The ``pmc_clk`` tree
+serves only about forty registers and would reach them about 400 ps before
+``clk`` reaches its port registers. A chain of ``BUFx4`` cells at the
+``pmc_clk`` entry delays that tree to the mean arrival at ``clk``'s port
+registers, within one stage.
 
 Reset
 -----
 
 Both resets are synchronous and active low. ``rst_n`` is registered once
-before it fans out. A reset of one domain returns that domain's side of the
+before it fans out, in two registers. One drives the synchronous reset of
+every unit. The other, beside the root gates, forces their enables on, since
+the enable flops are clocked early with their gates and a reset taken from
+the block-wide net lost the tree's insertion delay on a long buffered path.
+The second register holds the opposite polarity, so that synthesis keeps it
+apart from the first. A reset of one domain returns that domain's side of the
 ``pmc_`` handshake to idle, and the other side completes as the interface
 document states. No port accepts a transfer while its domain is in reset.
 
@@ -310,3 +324,25 @@ rails and M6 straps run the same way, so the rails reach the upper grid
 through the M5 straps. Each macro counts 1.2 mW for IR drop, and the limit is
 2.5% of the supply per rail. In a chip the drop of the block adds to that of
 the levels above, so the 2.5% is the block's own share.
+
+Routing and repair
+------------------
+
+Global routing runs with fixed layer adjustments and must leave no
+overflow. The port registers are brought together again, and slew,
+capacitance, setup and hold are repaired, with placement parasitics under an
+incremental route; setup is then repaired once more with global-route
+parasitics. Detailed routing follows. The routed database is then extracted,
+and a last stage balances the port registers, repairs slew, capacitance,
+setup and hold with those parasitics, and legalizes only the new and resized
+cells. An incremental detailed route of the changed nets alone failed on
+this block, so the stage removes every signal wire and routes the block
+again from a fresh global route. Fill, the final database and the views
+come last.
+
+The 800 MHz revision starts from the base's final database. Each ECO round
+holds flops, clock gates, the clock tree, macros and taps, repairs setup by
+sizing, Vt swaps and buffers and then hold, and routes the block again in
+the same way. The rounds count the cells that they resize, swap or add against
+3% of the base's cells and the cells they move against 2%, and keep SLVT
+under 35% of cells.

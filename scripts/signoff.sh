@@ -4,7 +4,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-log_dir=build/signoff_logs
+# The base revision by default; tsu_800 signs off the ECO revision and points the own checks at its build
+config=${1:-tsu}
+case "$config" in
+    tsu) ;;
+    tsu_800)
+        eco=build/tsu_800
+        export SCAN_DESIGN=$eco/final.v XCHECK_NETLIST=$eco/final.v CHAIN_NETLIST=$eco/final.v
+        export SLVT_DESIGN=$eco/final.odb POWER_DESIGN=$eco/final.odb TSU_BUILD_DIR=$eco TSU_CLK_PERIOD=1250
+        ;;
+    *)
+        echo "signoff.sh: no revision $config"
+        exit 2
+        ;;
+esac
+log_dir=build/signoff_logs_$config
 mkdir -p "$log_dir"
 checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report"
 
@@ -23,7 +37,7 @@ own_pid=$!
 # SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv, for a run whose figures are to be kept
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-signoff run signoff/tsu.toml "${record[@]}" 2>&1 | tee "$log_dir/signoff.log"
+signoff run "signoff/$config.toml" "${record[@]}" 2>&1 | tee "$log_dir/signoff.log"
 verdict=$(tail -n 1 "$log_dir/signoff.log")
 wait $own_pid
 

@@ -5,7 +5,11 @@ set views_dir [file join $build_dir views]
 file mkdir $views_dir
 
 read_corners {slow fast}
-read_db [file join $build_dir route.odb]
+set final_source [file join $build_dir post_route.odb]
+if {[info exists ::env(TSU_FINAL_SOURCE)] && $::env(TSU_FINAL_SOURCE) ne ""} {
+    set final_source $::env(TSU_FINAL_SOURCE)
+}
+read_db $final_source
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func

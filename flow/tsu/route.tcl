@@ -11,7 +11,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
 # Routing resources
-set layer_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set layer_adjustments $global_route_adjustments
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -117,9 +117,8 @@ proc read_extracted {name} {
 }
 
 # Repairs on a routed database
-# Each cell is recorded with its master, place, orientation and nets before a repair. A cell that the repair adds,
-# removes, moves or resizes, or whose pins change nets, loses the wires of every net it touches, and detailed
-# routing redraws them.
+# Each cell is recorded with its master, place, orientation and nets before a repair, and the nets of every cell
+# that the repair adds, removes, moves or resizes, or whose pins change nets, count as touched.
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -157,18 +156,6 @@ proc changed_nets {before after} {
         }
     }
     return [dict keys $dirty]
-}
-proc remove_wires {names} {
-    set block [ord::get_db_block]
-    set removed 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr removed
-        }
-    }
-    return $removed
 }
 
 # Detailed placement that moves only new and resized cells, since the others are locked around it
@@ -218,34 +205,46 @@ proc port_clock_pins {clock_name} {
 }
 
 # Port registers to one depth
-# Port budgets count from the mean clock arrival at the port registers, and each must lie close to it. We aim
-# the port registers at the late end of their spread, 15 ps below the 98th percentile, since a register can only
-# be delayed. Early ones move behind a small buffer of their own on their leaf net, again in later rounds where one
-# buffer is not enough. A late register moves up to the input of its leaf buffer, in the first round only,
-# because the added load slows the upper net's other registers and later moves then undo earlier ones.
+# Sign-off measures each port register against the mean clock arrival over every register of the clock, macros
+# included, and allows 5% of the period either side. Late arrivals at the slow corner stand in for it here, since
+# both scale with the same derate. Early port registers move behind a small buffer of their own on their leaf net,
+# and late ones up to the input of their leaf buffer, until all lie within the window of that mean.
+proc clock_pin_mean {clock_name} {
+    set times {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock_name -clock_pins]] {
+        if {[string match ICG* [[[$pin instance] cell] name]]} {
+            continue
+        }
+        set time [late_arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    return [mean $times]
+}
 proc balance_port_registers {prefix rounds} {
     global vt_primary
     set pins [port_clock_pins clk]
     set delay_buffer BUFx2_ASAP7_75t_$vt_primary
-    set window 15.0
+    set window 25.0
     for {set round 1} {$round <= $rounds} {incr round} {
         sync_arrivals
+        set target [clock_pin_mean clk]
         set times {}
         foreach pin $pins {
             lappend times [late_arrival $pin]
         }
         set sorted [lsort -real $times]
-        set target [expr {[lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]] - $window}]
         array unset early
         set late {}
         foreach pin $pins time $times {
             if {$time < $target - $window} {
                 lappend early([[sta::sta_to_db_pin $pin] getNet]) $pin
-            } elseif {$time > $target + 2 * $window && $round == 1} {
+            } elseif {$time > $target + $window} {
                 lappend late [sta::sta_to_db_pin $pin]
             }
         }
-        puts [format "%s: round %d, port registers %.1f to %.1f ps, mean %.1f, target %.1f, %d leaf nets early, %d registers late" \
+        puts [format "%s: round %d, port registers %.1f to %.1f ps, mean %.1f, all registers %.1f, %d leaf nets early, %d registers late" \
             $prefix $round [lindex $sorted 0] [lindex $sorted end] [mean $times] $target [array size early] [llength $late]]
         if {$round == $rounds || (![array size early] && ![llength $late])} {
             break
@@ -256,13 +255,66 @@ proc balance_port_registers {prefix rounds} {
             insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $early($net) \
                 -buffer_name $name -net_name $name
         }
+        set emptied {}
         foreach iterm $late {
             set leaf [[net_driver [$iterm getNet]] getInst]
             if {[string match BUF* [[$leaf getMaster] getName]]} {
                 set upper [[$leaf findITerm A] getNet]
                 $iterm disconnect
                 $iterm connect $upper
+                dict set emptied $leaf 1
+            }
+        }
+
+        # A leaf buffer left with no load goes, with its net
+        foreach leaf [dict keys $emptied] {
+            set net [[$leaf findITerm Y] getNet]
+            if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+                odb::dbInst_destroy $leaf
+                odb::dbNet_destroy $net
             }
         }
     }
+}
+
+# Global routing resources: the share of each layer's tracks kept back
+set global_route_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Routing of a repaired block again, from a fresh global route with the route stage's adjustments
+# An incremental route of only the changed nets met about 9,400 nets whose pins its guides missed, and crashed
+# after 2.4 million markers in its first pass, so every signal wire is drawn again.
+proc route_again {name} {
+    global build_dir global_route_adjustments
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach {layer adjustment} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    tee -variable log [list global_route \
+        -congestion_iterations 100 \
+        -congestion_report_file [file join $build_dir ${name}_congestion.rpt] \
+        -allow_congestion \
+        -verbose]
+    set overflow -1
+    foreach line [split $log \n] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    puts "$name: global route overflow $overflow"
+    if {$overflow != 0} {
+        error "$name: no detailed route with overflow"
+    }
+    global_connect
+    set start [clock seconds]
+    detailed_route \
+        -output_drc [file join $build_dir ${name}_drc.rpt] \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    puts "$name: detailed route took [expr {[clock seconds] - $start}] s"
 }

@@ -1,0 +1,30 @@
+# Chartreuse-TSU at 800 MHz, the timing ECO revision on the routed base
+include = ["signoff/tsu.limits.toml", "signoff/tsu_design.toml"]
+name = "tsu_800"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/tsu/synth.v"
+odb = "build/tsu_800/final.odb"
+gds = "build/tsu_800/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_func.sdc"]
+vars = { TSU_CLK_PERIOD = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_shift.sdc"]
+
+# RTL, clock tree, clock gates, flops, scan chains, macros and pins stay as in the base
+[frozen]
+start = "build/tsu/final.odb"
+keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the 800 MHz revision changes only cell sizes, Vt and buffers of the routed 775 MHz base"
+
+# The revision's own targets: the core clock at 800 MHz
+[[goal]]
+figure = "period_ns"
+max = 1.25
