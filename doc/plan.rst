@@ -336,9 +336,9 @@ parasitics. Detailed routing follows. The routed database is then extracted,
 and a last stage balances the port registers, repairs slew, capacitance,
 setup and hold with those parasitics, and legalizes only the new and resized
 cells. An incremental detailed route of the changed nets alone failed on
-this block, so the stage removes every signal wire and routes the block
-again from a fresh global route. Fill, the final database and the views
-come last.
+this block, and a route from a fresh global route undoes the repairs, so
+the final stage takes the route stage's database until the incremental
+route works. Fill, the final database and the views come last.
 
 The 800 MHz revision starts from the base's final database. Each ECO round
 holds flops, clock gates, the clock tree, macros and taps, repairs setup by

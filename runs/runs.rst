@@ -83,5 +83,38 @@ parasitics. Cells exclude taps and end caps.
      - 77,171
      - 11,083
 
+   * - clock nets split by region (three forms)
+     - 66a9dff
+     - clock tree, before repair
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - not reported
+   * - second pass, route stage signed off as it stands
+     - 5841832
+     - GDS and the whole sign-off; FAIL in slack and record, open in clocks and electrical
+     - -51.4
+     - -1,964
+     - -92.8 at SS, -82.4 at FF (func and shift)
+     - 0
+     - 0 (router and deck)
+     - 80,833
+     - 11,353
+
+   * - second pass, repair stage routed again
+     - 5841832
+     - detailed route of the repaired block, extracted in the flow
+     - -213.8
+     - -12,103
+     - -67.7
+     - 0
+     - 0 (router)
+     - 81,739
+     - not reported
+
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
-``clock-tree-ports.rst``, ``first-full-pass.rst``.
+``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
+``second-pass.rst``.

@@ -104,8 +104,48 @@ nets whose pins the incremental guides missed, ended its first pass with
     Error: checkConnectivity break, net l1_store_data[262]
     Segmentation fault
 
-The stage now removes every signal wire after the repairs and routes the
-block again from a fresh global route, which costs a full detailed route.
-Inserting the port buffers on a database read from disk also crashed in the
-detailed placer (``dpl::Opendp::pointOffMacro``, floating point exception)
-until a ``detailed_placement`` had set the placer up.
+The stage then removed every signal wire after the repairs and routed the
+block again from a fresh global route. Inserting the port buffers on a
+database read from disk also crashed in the detailed placer
+(``dpl::Opendp::pointOffMacro``, floating point exception) until a
+``detailed_placement`` had set the placer up.
+
+That run completed: three port rounds toward the mean of every register,
+27 cells resized for slew, 83 for setup, 1,388 hold buffers for 572
+endpoints, no overflow, and a detailed route of 2,591 s with no violation.
+But the fresh route drew every net anew, and the repairs had been judged on
+the old wires::
+
+    post_route: after repair
+    worst slack max -213.8
+    tns max -12103.2
+    worst slack min -67.7
+    clock: clk slow late port registers  2764 registers, arrival 466.7 to 621.4 ps, mean 538.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database, extracted
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+     - port registers, late at SS (ps)
+     - cells
+   * - route stage
+     - -51.4 / -1,964
+     - -92.8 / -13,328
+     - 508.8 to 636.2 (mean of all registers 503.9)
+     - 80,833
+   * - repair stage, routed again
+     - -213.8 / -12,103
+     - -67.7 / -12,340
+     - 466.7 to 621.4 (503.5)
+     - 81,739
+
+Setup lost 160 ps and the port registers returned to within 7 ps of where
+they were, so the final stage still takes the route stage's database. A
+repair on the routed block needs an incremental route that keeps the
+untouched wires, which is the next work, and the ECO rounds of the 800 MHz
+revision need the same.
+
+Not run in this pass: the 800 MHz ECO rounds, and the new aim of the port
+rounds from the tree on.
