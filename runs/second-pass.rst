@@ -147,5 +147,14 @@ repair on the routed block needs an incremental route that keeps the
 untouched wires, which is the next work, and the ECO rounds of the 800 MHz
 revision need the same.
 
-Not run in this pass: the 800 MHz ECO rounds, and the new aim of the port
-rounds from the tree on.
+The new aim after the tree, on the same placement and stopped before the
+repairs (commit 99ea52c's ``flow/tsu/clock.tcl``), brought the port
+registers to 445.3 to 481.9 ps against a mean of 470.2 ps over every
+register, 24.9 ps before and 11.7 ps after it, and touched 65 leaf nets in
+the first round where the old aim touched 147::
+
+    port_clock: round 1, port registers 425.0 to 545.5 ps, mean 453.6, all registers 468.6, 65 leaf nets early, 4 registers late
+    port_clock: round 6, port registers 445.3 to 481.9 ps, mean 460.8, all registers 470.2, 0 leaf nets early, 0 registers late
+
+Not run in this pass: the 800 MHz ECO rounds, and the route stage with the
+new aim.

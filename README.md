@@ -72,8 +72,8 @@ Open (each in `signoff/pending` where sign-off measures it):
   them at the late end of their own spread. The rounds now aim at that mean
   in every stage; on the extracted routed database five rounds took the port
   registers from up to 132 ps after it to between 48 ps before and 26 ps
-  after it (late arrivals at SS), but no run has yet shown them from the
-  tree on.
+  after it (late arrivals at SS), and after the tree to between 25 ps before
+  and 12 ps after it. No route stage has run with the new aim yet.
 - Clock-pin slew at TT: 15 pins over 60 ps, worst 135.2 ps, in the operand
   strip's leaf nets.
 - The 800 MHz ECO rounds (`make eco`, `signoff/tsu_800.toml`): written, not
