@@ -15,6 +15,26 @@ timing ECO rounds only. Everything seen at the ports is specified in the
 interface document. This plan covers how the block is built: units,
 pipeline, memories, clocks, floorplan, and the main sizes and margins.
 
+Design freeze and size
+----------------------
+
+The RTL is frozen as it stands at commit fc1a98c, with ``QUEUE_DEPTH`` at 24.
+From then on, a change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test. The commit message names that reason, and so
+does the run record of the first run that follows it. The outline is frozen
+with the RTL (die 131.868 by 211.680 um, 27,914 um2), as are the macro places
+and the pins.
+
+The specification estimates about 48,000 placed cells. That figure cannot be
+met inside the accepted range of queue depths (24 to 48), because the flops
+alone are about 14,500, and scan, port buffers and placement repair come on
+top. Synthesis at depth 32 gave 66,600 cells, and depth 24, the smallest
+accepted, gave 62,209 placed cells in the second pass. Deeper queues only add
+to that, since the age matrix grows with the square of the depth. The
+planned size is therefore about 62,000 placed cells at depth 24, before the
+clock tree and hold repair, which added about 18,600 cells in the second
+pass (80,833 routed). The cell ceiling stays at 96,000.
+
 Units
 -----
 
