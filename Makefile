@@ -175,7 +175,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(FLOW)/session.tcl $(FLOW)/timing_
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD)/final.odb
 	cp $< $@
 
-runs/$(DESIGN)_layout.png: $(BUILD)/final.gds $(FLOW)/picture.py
+runs/$(DESIGN)_layout.png: $(BUILD)/final.odb $(FLOW)/picture.py
 	$(PYTHON_EXE) $(FLOW)/picture.py $@
 
 # 800 MHz revision: timing ECO rounds on the routed base, then fill, GDS and views from the last round

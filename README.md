@@ -10,14 +10,16 @@ and the array. The block is built in ASAP7 with the project's own Tcl flow
 over Yosys and OpenROAD, closed first at 775 MHz and later raised to 800 MHz
 by timing ECO rounds on the routed base.
 
-![routed tsu, metal M3 to M7](runs/tsu_layout.png)
+![routed tsu, cells coloured by unit](runs/tsu_layout.png)
 
 The picture is the routed block of the second pass (runs/second-pass.rst),
-drawn from the GDS with M3 to M7 only. The two banks stand in the middle as
-columns, each a pair of macro columns facing a 25 um channel, with the
-scheduler band to the west, the operand and result strip to the east and the
-load and store buffers to the north. The dense orange over the macros is M6,
-the only horizontal layer that can cross a bank.
+drawn from its DEF. The sixteen macros stand in three columns (slate blue),
+with the two banks back to back in the middle one, and the 25 um channels
+between the columns hold the banks' own logic (white). Cells are coloured by
+unit: intake purple, rename orange, scoreboard yellow, issue queue red,
+completion magenta, load buffer blue, store buffer cyan, operand stage
+green, `pmc_` port pink, and buffers of no unit take the unit of their
+neighbours. M6 and M7 are drawn as a faint white tint.
 
 ## Status
 
