@@ -29,7 +29,7 @@ for run in idle workload; do
 done
 
 # Power
-CHECK_DESIGN=$design CHECK_IDLE_VCD=$work/idle.vcd CHECK_WORKLOAD_VCD=$work/workload.vcd \
+CHECK_DESIGN=$design CHECK_IDLE_VCD=$work/idle.vcd CHECK_WORKLOAD_VCD=$work/workload.vcd CHECK_SPEF=$work/typical.spef \
     openroad -exit -no_init -no_splash -log "$work/power.log" scripts/power_check.tcl > /dev/null
 grep -e '^vcd' -e '^unannotated' -e '^Group' -e '^Sequential' -e '^Combinational' -e '^Clock' -e '^Macro' -e '^Total' "$work/power.log" || true
 grep '^power-check' "$work/power.log"

@@ -41,6 +41,11 @@ foreach net [$block getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+
+    # We write the extraction out and read it back, since extract_parasitics alone leaves the timer with pin loads only.
+    set spef_file $::env(CHECK_SPEF)
+    write_spef $spef_file
+    read_spef $spef_file
     set parasitics "extracted"
 } else {
     estimate_parasitics -placement
