@@ -147,7 +147,7 @@ route: $(BUILD)/route.odb
 post-route: $(BUILD)/post_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_pin_order.tsv
 picture: runs/$(DESIGN)_layout.png
 
 $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLOW)/report_clock.tcl constraints/tsu_func.sdc
@@ -175,6 +175,9 @@ $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/final.odb $(FLOW)/session.tcl $(FLOW)/timing_
 $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(BUILD)/final.odb
 	cp $< $@
 
+$(VIEWS)/$(DESIGN)_pin_order.tsv: $(BUILD)/final.odb scripts/pin_order.tcl
+	CHECK_DESIGN=$< PIN_ORDER=$@ openroad -exit -no_init -no_splash scripts/pin_order.tcl
+
 runs/$(DESIGN)_layout.png: $(BUILD)/final.odb $(FLOW)/picture.py
 	$(PYTHON_EXE) $(FLOW)/picture.py $@
 
@@ -184,10 +187,10 @@ ECO_VIEWS := $(ECO)/views
 ECO_RUN = TSU_CLK_PERIOD=1250 TSU_BUILD_DIR=$(ECO)
 ECO_ROUNDS ?= 2
 
-.PHONY: eco eco-gds eco-views
+.PHONY: eco eco-gds eco-views eco-limits eco-limits-bad
 eco: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
-eco-views: $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc
+eco-views: $(ECO_VIEWS)/$(DESIGN)_slow.lib $(ECO_VIEWS)/$(DESIGN)_typical.lib $(ECO_VIEWS)/$(DESIGN)_fast.lib $(ECO_VIEWS)/$(DESIGN)_func.sdc $(ECO_VIEWS)/$(DESIGN)_shift.sdc $(ECO_VIEWS)/$(DESIGN)_pin_order.tsv
 
 $(ECO)/round1.odb: $(BUILD)/final.odb $(FLOW)/session.tcl $(FLOW)/eco.tcl
 	mkdir -p $(ECO)
@@ -205,6 +208,27 @@ $(ECO)/final.gds: $(ECO)/final.odb $(FLOW)/gds.py
 $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO)/final.odb $(FLOW)/session.tcl $(FLOW)/timing_model.tcl
 	$(ECO_RUN) TSU_CORNER=$* $(BACKEND_RUN) -log $(ECO)/views_$*.log $(FLOW)/timing_model.tcl
 
+# Cells changed and moved against the base, frozen cells and SLVT share
+eco-limits:
+	mkdir -p $(CHECKS)
+	ECO_BASE=$(BUILD)/final.odb ECO_REVISION=$(ECO)/final.odb \
+	    openroad -exit -no_init -no_splash scripts/eco_limits.tcl > $(CHECKS)/eco_limits.log 2>&1; \
+	    status=$$?; grep -e '^eco-limits' -e 'ERROR' $(CHECKS)/eco_limits.log; \
+	    [ $$status -eq 0 ] && grep -q '^eco-limits: PASS' $(CHECKS)/eco_limits.log
+
+# The same check must reject the base with a macro moved, a flop resized and 4% of the cells swapped to SLVT
+eco-limits-bad:
+	mkdir -p $(CHECKS)
+	ECO_BASE=$(BUILD)/final.odb ECO_REVISION=$(CHECKS)/eco_bad.odb \
+	    openroad -exit -no_init -no_splash tests/faults/eco_bad_revision.tcl > $(CHECKS)/eco_bad.log 2>&1
+	if ECO_BASE=$(BUILD)/final.odb ECO_REVISION=$(CHECKS)/eco_bad.odb \
+	    openroad -exit -no_init -no_splash scripts/eco_limits.tcl > $(CHECKS)/eco_limits_bad.log 2>&1; then \
+	    echo "eco-limits-bad: the check passed a revision over its limits"; exit 1; fi
+	for fault in "frozen cell banks.*macro.macro changed" "frozen cell .* changed (SDFHx1" "FAIL"; do \
+	    grep -q "eco-limits: $$fault" $(CHECKS)/eco_limits_bad.log || { echo "eco-limits-bad: no fault \"$$fault\""; exit 1; }; done
+	grep -Eq 'resized, swapped or added \([4-9]\.' $(CHECKS)/eco_limits_bad.log
+	@echo "eco-limits-bad: the check rejects the moved macro, the resized flop and the swapped cells as it should"
+
 # The revision's functional constraints carry its period, since the views are read without the variable
 $(ECO_VIEWS)/$(DESIGN)_func.sdc: constraints/$(DESIGN)_func.sdc $(ECO)/final.odb
 	sed 's/^set clk_period 1290$$/set clk_period 1250/' $< > $@
@@ -213,9 +237,19 @@ $(ECO_VIEWS)/$(DESIGN)_func.sdc: constraints/$(DESIGN)_func.sdc $(ECO)/final.odb
 $(ECO_VIEWS)/$(DESIGN)_shift.sdc: constraints/$(DESIGN)_shift.sdc $(ECO)/final.odb
 	cp $< $@
 
-# Sign-off: both revisions rebuilt to GDS with their views, the sign-off command in full, and the own checks
-.PHONY: signoff
+$(ECO_VIEWS)/$(DESIGN)_pin_order.tsv: $(ECO)/final.odb scripts/pin_order.tcl
+	CHECK_DESIGN=$< PIN_ORDER=$@ openroad -exit -no_init -no_splash scripts/pin_order.tcl
+
+# Sign-off: both revisions rebuilt to GDS with their views, the sign-off command in full, the own checks,
+# and each revision's hand-off folder
+.PHONY: signoff handoff
 
 signoff:
 	$(MAKE) gds views picture eco-gds eco-views
-	scripts/signoff.sh tsu; base=$$?; scripts/signoff.sh tsu_800 && [ $$base -eq 0 ]
+	scripts/signoff.sh tsu; base=$$?; scripts/signoff.sh tsu_800; eco=$$?; \
+	    $(MAKE) handoff && [ $$base -eq 0 ] && [ $$eco -eq 0 ]
+
+# Views, netlist, parasitics, IR drop and power of the last sign-off run, pin order and run records
+handoff:
+	scripts/handoff.sh tsu $(BUILD) build/handoff/tsu
+	scripts/handoff.sh tsu_800 $(ECO) build/handoff/tsu_800

@@ -21,6 +21,7 @@ esac
 log_dir=build/signoff_logs_$config
 mkdir -p "$log_dir"
 checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report"
+[ "$config" = tsu_800 ] && checks="$checks eco-limits eco-limits-bad"
 
 # Own checks, one after another, beside the sign-off command
 (

@@ -23,9 +23,9 @@ set vt_synth {L R}
 set vt_layout {L R SL}
 set slvt_share_target 0.25
 
-# Libraries by corner: slow is SS at 0.63 V and 100 C, fast is FF
+# Libraries by corner: slow is SS at 0.63 V and 100 C, typical is TT, fast is FF
 foreach vt {L R SL} {
-    foreach {corner tag} {slow SS fast FF} {
+    foreach {corner tag} {slow SS typical TT fast FF} {
         set libs($corner,$vt) [list \
             $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
