@@ -119,6 +119,27 @@ chain-check:
 power-check:
 	scripts/power_check.sh $(POWER_DESIGN) $(CHECKS)/power
 
+# Hold buffers by endpoint class and clock branches, and clock insertion by tree level, on a routed database
+REPORT_DESIGN ?= $(BUILD)/final.odb
+REPORT_SPEF ?= $(BUILD)/final.spef
+.PHONY: hold-report clock-levels correlation
+
+hold-report:
+	mkdir -p $(CHECKS)
+	for corner in fast slow; do \
+	    CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) CHECK_CORNER=$$corner \
+	    openroad -exit -no_init -no_splash scripts/hold_report.tcl > $(CHECKS)/hold_$$corner.log 2>&1 || exit 1; done
+
+clock-levels:
+	mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) CHECK_CORNER=slow \
+	    openroad -exit -no_init -no_splash scripts/clock_levels.tcl > $(CHECKS)/clock_levels.log 2>&1
+
+correlation:
+	mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) \
+	    openroad -exit -no_init -no_splash scripts/correlation.tcl > $(CHECKS)/correlation.log 2>&1
+
 # Insertion delay and skew on the final database, one corner a session
 clock-report:
 	mkdir -p $(CHECKS)
