@@ -78,8 +78,7 @@ puts "eco: $frozen cells frozen"
 
 # Extracted parasitics
 remove_fillers
-define_process_corner -ext_model_index 0 X
-read_extracted round${round}_before
+start_repair_routing round${round}_before
 puts "eco: before round $round"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -91,20 +90,16 @@ report_tns -min -digits 1
 # LVT and RVT buffers. The buffer share is that of the whole revision.
 set before [cell_states]
 set repair_start [clock seconds]
-# The detailed placer is set up before the repairs insert buffers. The placement is legal, so nothing moves.
-detailed_placement
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 \
     -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [concat $dont_use DLL*]
-legalize_changed $before
-check_placement -verbose
 puts "eco: repairs took [expr {[clock seconds] - $repair_start}] s"
 
-# Routing
-route_again round$round
+# Routing of the changed nets
+finish_repair_routing round$round $before
 
 # Changes against the base
 set changed 0

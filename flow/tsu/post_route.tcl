@@ -1,4 +1,4 @@
-# Repair of the routed tsu with extracted parasitics, then detailed routing of what changed
+# Repair of the routed tsu with extracted parasitics, and routing of what changed
 source [file join [file dirname [info script]] session.tcl]
 
 read_corners {slow fast}
@@ -11,50 +11,41 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
 # Extracted parasitics
-define_process_corner -ext_model_index 0 X
-read_extracted post_route_before
+start_repair_routing post_route_before
 puts "post_route: before repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $build_dir post_route_electrical_before.rpt]
-
-# Cells and their nets before repair
 set before [cell_states]
-
-# Repairs
-# Slew and capacitance first, then setup, then hold at both corners with hold buffers in LVT and RVT only.
-# Scan enable is released for electrical repair only, as at global route.
 set repair_start [clock seconds]
 
-# Port registers on extracted parasitics
-# New buffers and the nets they split have no extracted parasitics until the end of the stage, so these rounds
-# see their wires as ideal. They are short.
-# The buffer insertion legalizes each new cell, which needs the detailed placer set up first.
-# The placement is legal, so nothing moves.
-detailed_placement
+# Port registers
 set parasitics_update {}
 balance_port_registers port_clock_post 3
+
+# Slew and capacitance, then setup, then hold
+# Scan enable is released for electrical repair only, as at global route. Hold buffers stay in LVT and RVT.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 500
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 500
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
-
-# Legalization of the new and resized cells only
-legalize_changed $before
-check_placement -verbose
 puts "post_route: repairs took [expr {[clock seconds] - $repair_start}] s"
 
-# Routing again
-set dirty [changed_nets $before [cell_states]]
-puts "post_route: [llength $dirty] nets touched by the repairs"
-route_again post_route
-write_db [file join $build_dir post_route.odb]
+# Estimate after repair
+puts "post_route: estimate after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Routing of the changed nets
+finish_repair_routing post_route $before
 
 # Timing after repair
 read_extracted post_route_after

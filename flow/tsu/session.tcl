@@ -208,7 +208,11 @@ proc port_clock_pins {clock_name} {
 # Sign-off measures each port register against the mean clock arrival over every register of the clock, macros
 # included, and allows 5% of the period either side. Late arrivals at the slow corner stand in for it here, since
 # both scale with the same derate. Early port registers move behind a small buffer of their own on their leaf net,
-# and late ones up to the input of their leaf buffer, until all lie within the window of that mean.
+# and late ones up to the input of their leaf buffer, until all lie within the window of that mean. A late
+# register stays where it is when its leaf buffer's input is itself early, since on the routed block one such move
+# took a register from 589 to 370 ps.
+# A BUFx2 at the leaf driver with eight registers spread over 20 um gave 174 ps of clock slew at SS and a 100 ps
+# hold miss behind it, so each delay buffer is a BUFx4 at the middle of at most six registers.
 proc clock_pin_mean {clock_name} {
     set times {}
     foreach pin [get_pins -quiet [all_registers -clock $clock_name -clock_pins]] {
@@ -222,10 +226,27 @@ proc clock_pin_mean {clock_name} {
     }
     return [mean $times]
 }
+proc pin_centroid {pins} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+}
+proc compare_pin_y {first second} {
+    lassign [[sta::sta_to_db_pin $first] getAvgXY] found x first_y
+    lassign [[sta::sta_to_db_pin $second] getAvgXY] found x second_y
+    return [expr {$first_y < $second_y ? -1 : ($first_y > $second_y)}]
+}
 proc balance_port_registers {prefix rounds} {
     global vt_primary
     set pins [port_clock_pins clk]
-    set delay_buffer BUFx2_ASAP7_75t_$vt_primary
+    set delay_buffer BUFx4_ASAP7_75t_$vt_primary
+    set delay_buffer_loads 6
     set window 25.0
     for {set round 1} {$round <= $rounds} {incr round} {
         sync_arrivals
@@ -251,14 +272,21 @@ proc balance_port_registers {prefix rounds} {
         }
         set index 0
         foreach net [array names early] {
-            set name ${prefix}_${round}_[incr index]
-            insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $early($net) \
-                -buffer_name $name -net_name $name
+            set group_pins [lsort -command compare_pin_y $early($net)]
+            set groups [expr {int(ceil([llength $group_pins] / double($delay_buffer_loads)))}]
+            set size [expr {int(ceil([llength $group_pins] / double($groups)))}]
+            for {set first 0} {$first < [llength $group_pins]} {incr first $size} {
+                set loads [lrange $group_pins $first [expr {$first + $size - 1}]]
+                set name ${prefix}_${round}_[incr index]
+                insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
+                    -location [pin_centroid $loads] -buffer_name $name -net_name $name
+            }
         }
         set emptied {}
         foreach iterm $late {
             set leaf [[net_driver [$iterm getNet]] getInst]
-            if {[string match BUF* [[$leaf getMaster] getName]]} {
+            set leaf_input [sta::find_pin "[$leaf getName]/A"]
+            if {[string match BUF* [[$leaf getMaster] getName]] && [late_arrival $leaf_input] > $target - $window} {
                 set upper [[$leaf findITerm A] getNet]
                 $iterm disconnect
                 $iterm connect $upper
@@ -280,41 +308,61 @@ proc balance_port_registers {prefix rounds} {
 # Global routing resources: the share of each layer's tracks kept back
 set global_route_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
-# Routing of a repaired block again, from a fresh global route with the route stage's adjustments
-# An incremental route of only the changed nets met about 9,400 nets whose pins its guides missed, and crashed
-# after 2.4 million markers in its first pass, so every signal wire is drawn again.
-proc route_again {name} {
+# Repairs on a routed database
+# The global router follows the edits from start_repair_routing on and routes the changed nets again, while every
+# other net keeps its guides. Every signal wire is then drawn again inside those guides: with the wires of the
+# changed nets alone destroyed, the detailed router met 1.7 million markers in its first pass on this block and
+# did not converge. The repairs see the nets that they change without wires, since the resizer refuses to
+# estimate nets over extracted parasitics (EST-0104).
+proc start_repair_routing {name} {
     global build_dir global_route_adjustments
-    set block [ord::get_db_block]
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    define_process_corner -ext_model_index 0 X
+    read_extracted $name
     foreach {layer adjustment} $global_route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    tee -variable log [list global_route \
-        -congestion_iterations 100 \
-        -congestion_report_file [file join $build_dir ${name}_congestion.rpt] \
-        -allow_congestion \
-        -verbose]
-    set overflow -1
-    foreach line [split $log \n] {
-        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
-            set overflow $total
+    global_route -start_incremental
+    # The buffer insertion legalizes each new cell, which needs the detailed placer set up first.
+    # The placement is legal, so nothing moves.
+    detailed_placement
+}
+
+proc finish_repair_routing {name before} {
+    global build_dir
+    set block [ord::get_db_block]
+    legalize_changed $before
+    check_placement -verbose
+    set dirty [changed_nets $before [cell_states]]
+    puts "$name: [llength $dirty] nets touched"
+    # The incremental route prints no congestion table. Without -allow_congestion it stops on overflow, and it
+    # writes the congestion report only where there is some.
+    set report [file join $build_dir ${name}_congestion.rpt]
+    file delete $report
+    global_route -end_incremental -congestion_report_file $report
+    if {[file exists $report]} {
+        error "$name: global route left congestion, see $report"
+    }
+    puts "$name: global route ended without congestion"
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
         }
     }
-    puts "$name: global route overflow $overflow"
-    if {$overflow != 0} {
-        error "$name: no detailed route with overflow"
-    }
+    puts "$name: wires of $destroyed nets destroyed, guides kept"
     global_connect
+    write_db [file join $build_dir ${name}_grt.odb]
     set start [clock seconds]
     detailed_route \
         -output_drc [file join $build_dir ${name}_drc.rpt] \
         -droute_end_iter 64 \
         -drc_report_iter_step 5 \
         -verbose 1
-    puts "$name: detailed route took [expr {[clock seconds] - $start}] s"
+    write_db [file join $build_dir $name.odb]
+    set violations [drt::detailed_route_num_drvs]
+    puts "$name: detailed route took [expr {[clock seconds] - $start}] s, $violations violations left"
+    if {$violations > 0} {
+        error "$name: the detailed route left violations, see [file join $build_dir ${name}_drc.rpt]"
+    }
 }
