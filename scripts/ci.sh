@@ -35,23 +35,44 @@ verdict() {
 }
 
 signoff_sources() {
-    signoff run signoff/tsu.toml --only lock,design,bench,coverage,mutants 2>&1 | tee build/ci/signoff_sources.log
+    signoff run signoff/tsu.toml -j 6 --out build/ci/signoff_sources --only lock,design,bench,coverage,mutants 2>&1 | tee build/ci/signoff_sources.log
     verdict build/ci/signoff_sources.log
 }
 
 signoff_early() {
-    signoff run signoff/tsu.toml --early build/tsu/place.odb 2>&1 | tee build/ci/signoff_early.log
+    signoff run signoff/tsu.toml --out build/ci/signoff_early --early build/tsu/place.odb 2>&1 | tee build/ci/signoff_early.log
     verdict build/ci/signoff_early.log
 }
 
-mkdir -p build/ci
+# Sources and assertions beside the flow
+# They share no files with placement, and placement alone takes two thirds of the time.
+side_steps() {
+    step sources signoff_sources
+    step assertions make assert-check
+    echo "$passed $failed ${failures[*]:-}" > build/ci/side.result
+}
 
-step sources signoff_sources
-step assertions make assert-check
+mkdir -p build/ci
+rm -f build/ci/side.result
+side_steps > build/ci/side.log 2>&1 &
+side=$!
+
 step place make THREADS="$threads" place
 step early signoff_early
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+
+wait $side
+cat build/ci/side.log
+if [ -s build/ci/side.result ]; then
+    read -r side_passed side_failed side_failures < build/ci/side.result
+    passed=$((passed + side_passed))
+    failed=$((failed + side_failed))
+    [ -n "${side_failures:-}" ] && failures+=($side_failures)
+else
+    failed=$((failed + 1))
+    failures+=("sources-and-assertions")
+fi
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
