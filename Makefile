@@ -178,13 +178,11 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLO
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLOW)/congestion_picture.py
 	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
-# Repair with extracted parasitics, and routing again
-# The final stage does not take it yet: routed again from a fresh global route, the block lost 160 ps of
-# setup against the parasitics that the repairs used (runs/second-pass.rst).
+# Repair with extracted parasitics, and routing again inside the kept guides
 $(BUILD)/post_route.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
 	$(ROUTE_RUN) -log $(BUILD)/post_route.log $(FLOW)/post_route.tcl
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
+$(BUILD)/final.odb: $(BUILD)/post_route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
 	$(BACKEND_RUN) -log $(BUILD)/final.log $(FLOW)/final.tcl
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(FLOW)/gds.py

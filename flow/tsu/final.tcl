@@ -5,7 +5,7 @@ set views_dir [file join $build_dir views]
 file mkdir $views_dir
 
 read_corners {slow fast}
-set final_source [file join $build_dir route.odb]
+set final_source [file join $build_dir post_route.odb]
 if {[info exists ::env(TSU_FINAL_SOURCE)] && $::env(TSU_FINAL_SOURCE) ne ""} {
     set final_source $::env(TSU_FINAL_SOURCE)
 }
