@@ -204,7 +204,7 @@ runs/$(DESIGN)_layout.png: $(BUILD)/final.odb $(FLOW)/picture.py
 ECO := build/$(DESIGN)_800
 ECO_VIEWS := $(ECO)/views
 ECO_RUN = TSU_CLK_PERIOD=1250 TSU_BUILD_DIR=$(ECO)
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 
 .PHONY: eco eco-gds eco-views eco-limits eco-limits-bad
 eco: $(ECO)/final.odb

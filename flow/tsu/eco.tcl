@@ -86,12 +86,12 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Repairs
-# Setup by sizing, Vt swaps and buffers, with no cloning and no removal of the base's buffers, then hold with
-# LVT and RVT buffers. The buffer share is that of the whole revision.
+# Setup by Vt swaps first, which need no new wires, then sizing and buffers, with no cloning and no removal of
+# the base's buffers, then hold with LVT and RVT buffers. The buffer share is that of the whole revision.
 set before [cell_states]
 set repair_start [clock seconds]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 \
-    -skip_gate_cloning -skip_buffer_removal -max_buffer_percent 1
+    -sequence vt_swap,sizeup,buffer -max_buffer_percent 1
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
