@@ -155,21 +155,9 @@ set_dont_use $dont_use
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 300
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]
+tee -variable final_route_log [list global_route -end_incremental \
+    -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
 puts "route: repair at global route took [expr {[clock seconds] - $repair_start}] s"
-
-# Global route again, over every net
-# The incremental routes of the repaired nets left guides of two-pin nets at three to six times their pins'
-# spread, which the detailed router followed, and estimates with missing routes to new pins (EST-0026). A fresh
-# global route of the repaired netlist gives the detailed router guides that all nets negotiated together.
-foreach net [$block getNets] {
-    $net clearGuides
-}
-tee -variable final_route_log [list global_route \
-    -congestion_iterations 100 \
-    -congestion_report_file [file join $build_dir grt_congestion_final.rpt] \
-    -allow_congestion \
-    -verbose]
 
 # Timing at global route
 estimate_parasitics -global_routing
