@@ -178,9 +178,16 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLO
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLOW)/congestion_picture.py
 	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
-# Repair with extracted parasitics, and routing again inside the kept guides
-$(BUILD)/post_route.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
-	$(ROUTE_RUN) -log $(BUILD)/post_route.log $(FLOW)/post_route.tcl
+# Repair with extracted parasitics, and routing again inside the kept guides, in two rounds, then the last
+# misses by Vt swap alone on the second round's extraction
+$(BUILD)/post_route_1.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
+	TSU_REPAIR_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_1.log $(FLOW)/post_route.tcl
+
+$(BUILD)/post_route_2.odb: $(BUILD)/post_route_1.odb
+	TSU_REPAIR_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_2.log $(FLOW)/post_route.tcl
+
+$(BUILD)/post_route.odb: $(BUILD)/post_route_2.odb $(FLOW)/post_route_vt.tcl
+	$(BACKEND_RUN) -log $(BUILD)/post_route_vt.log $(FLOW)/post_route_vt.tcl
 
 $(BUILD)/final.odb: $(BUILD)/post_route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
 	$(BACKEND_RUN) -log $(BUILD)/final.log $(FLOW)/final.tcl

@@ -75,6 +75,20 @@ read_vcd -scope $scope $idle_vcd
 report_activity_annotation
 report_power
 lassign [cell_power] idle idle_macros
+
+# Load buffer's share of idle power
+# Its registers are clocked from the intake gate, which stays enabled in functional mode.
+set load_buffer 0.0
+set scene [sta::cmd_scene]
+foreach inst [get_cells -hierarchical load_buffer.*] {
+    set load_buffer [expr {$load_buffer + [lindex [sta::instance_power $inst $scene] 3]}]
+}
+set load_buffer_cells [llength [get_cells -hierarchical load_buffer.*]]
+if {!$load_buffer_cells} {
+    puts "power-check: FAIL no load buffer cells found"
+    exit 1
+}
+puts "power-check: $load_buffer_cells load buffer cells, [format %.3f [expr {1e3 * $load_buffer}]] mW of idle standard-cell power"
 read_vcd -scope $scope $workload_vcd
 report_activity_annotation
 report_power

@@ -28,3 +28,17 @@ reason = "the 800 MHz revision changes only cell sizes, Vt and buffers of the ro
 [[goal]]
 figure = "period_ns"
 max = 1.25
+
+# Change limits of the revision: cells resized, swapped in Vt or added at most 3% of the base's 84,889 standard
+# cells, and cells moved at most 2%. The sum of the first two is held by make eco-limits.
+[[goal]]
+figure = "cells_resized"
+max = 2546
+
+[[goal]]
+figure = "cells_added"
+max = 2546
+
+[[goal]]
+figure = "cells_moved"
+max = 1697

@@ -77,8 +77,17 @@ foreach net [$block getNets] {
 puts "eco: $frozen cells frozen"
 
 # Extracted parasitics
+# The first round swaps Vt alone, which keeps every wire, so it reads the parasitics of the base. Later rounds also size cells and add hold buffers, and route the block again.
 remove_fillers
-start_repair_routing round${round}_before
+set vt_only [expr {$round == 1}]
+if {$vt_only} {
+    set parasitics [file join $base_dir final.spef]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $parasitics
+    }
+} else {
+    start_repair_routing round${round}_before
+}
 puts "eco: before round $round"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -86,20 +95,33 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Repairs
-# Setup by Vt swaps first, which need no new wires, then sizing and buffers, with no cloning and no removal of
-# the base's buffers, then hold with LVT and RVT buffers. The buffer share is that of the whole revision.
+# Setup by Vt swaps first, then sizing, then hold with LVT and RVT buffers. The buffer share is that of the
+# whole revision. Rebuffering for setup reads the routes of the loaded guides, which miss some pins, and
+# stopped the first trial round (RSZ-0074), so setup takes no buffers.
 set before [cell_states]
 set repair_start [clock seconds]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 \
-    -sequence vt_swap,sizeup,buffer -max_buffer_percent 1
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1
-unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-set_dont_use [concat $dont_use DLL*]
+if {$vt_only} {
+    # The global router follows every swap and crashes without routes of its own, as in the repair stage.
+    foreach {layer adjustment} $global_route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -sequence vt_swap
+    puts "eco: [hold_vt_swaps 20.0 0] cells swapped to RVT for hold"
+    global_route -end_incremental
+} else {
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -sequence vt_swap,sizeup
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use [concat $dont_use DLL*]
+}
 puts "eco: repairs took [expr {[clock seconds] - $repair_start}] s"
 
 # Routing of the changed nets
-finish_repair_routing round$round $before
+if {!$vt_only} {
+    finish_repair_routing round$round $before
+}
 
 # Changes against the base
 set changed 0
@@ -138,7 +160,12 @@ if {$changed > $eco_change_share * $base_count || $moved > $eco_move_share * $ba
 }
 
 # Timing after the round
-read_extracted round${round}_after
+# A Vt swap changes no wire, so the parasitics that the round read still hold and are kept for the next round.
+if {$vt_only} {
+    file copy -force $parasitics [file join $build_dir round${round}_after.spef]
+} else {
+    read_extracted round${round}_after
+}
 puts "eco: after round $round"
 report_worst_slack -max -digits 1
 report_tns -digits 1

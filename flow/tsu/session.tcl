@@ -366,3 +366,46 @@ proc finish_repair_routing {name before} {
         error "$name: the detailed route left violations, see [file join $build_dir ${name}_drc.rpt]"
     }
 }
+
+# Repairs by Vt swap alone
+# LVT, RVT and SLVT cells share footprint and pins, so a swap needs no legalization and no new wire, and the
+# extracted parasitics stay exact. Setup takes faster cells on its worst paths. A hold miss takes the slowest
+# Vt on the cells of its worst path whose own setup slack leaves room, nearest the endpoint first, and the
+# launching flop too where flops may change.
+proc vt_master {master vt} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+        return ""
+    }
+    return $stem$vt
+}
+proc hold_vt_swaps {setup_room allow_flops} {
+    set swapped 0
+    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set slack [get_property $end slack]
+        set points [lreverse [get_property $end points]]
+        foreach point $points {
+            if {$slack >= 0} {
+                break
+            }
+            set pin [$point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [$pin instance]
+            set master [[$inst cell] name]
+            set slower [vt_master $master R]
+            if {$slower eq "" || $slower eq $master || [string match ICG* $master] || [string match DLL* $master]
+                || (!$allow_flops && ([string match *DFF* $master] || [string match SDF* $master]))} {
+                continue
+            }
+            set setup_slack [get_property $pin slack_max]
+            if {$setup_slack eq "" || $setup_slack < $setup_room} {
+                continue
+            }
+            replace_cell [get_full_name $inst] $slower
+            incr swapped
+            set slack [get_property [lindex [find_timing_paths -path_delay min -to [get_property $end endpoint] -group_path_count 1] 0] slack]
+        }
+    }
+    return $swapped
+}

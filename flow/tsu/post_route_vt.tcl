@@ -1,0 +1,52 @@
+# Last repairs of the routed tsu by Vt swap alone, on the second repair round's extraction
+source [file join [file dirname [info script]] session.tcl]
+
+read_corners {slow fast}
+read_db [file join $build_dir post_route_2.odb]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build_dir post_route_2_after.spef]
+}
+puts "post_route_vt: before"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Setup by faster Vt, then hold by slower Vt
+# The global router follows every swap through its database callbacks and crashes without routes of its own
+# (in addDirtyNet), so it runs incrementally on the stored guides around the swaps. Its new guides are not used.
+set before [cell_states]
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_iterations 1000
+puts "post_route_vt: [hold_vt_swaps 20.0 1] cells swapped to RVT for hold"
+global_route -end_incremental
+set changed 0
+dict for {name state} [cell_states] {
+    if {[dict get $before $name] ne $state} {
+        incr changed
+        if {[lrange [dict get $before $name] 1 3] ne [lrange $state 1 3]} {
+            error "post_route_vt: $name changed more than its Vt"
+        }
+    }
+}
+puts "post_route_vt: $changed cells swapped"
+write_db [file join $build_dir post_route.odb]
+
+# Timing after the swaps, on the same parasitics
+puts "post_route_vt: after"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_vt_share post_route_vt
