@@ -101,14 +101,14 @@ report_tns -min -digits 1
 set before [cell_states]
 set repair_start [clock seconds]
 if {$vt_only} {
-    # The global router follows every swap and crashes without routes of its own, as in the repair stage.
+    # The global router runs incrementally on the stored guides, since the resizer's swaps crash it otherwise,
+    # and the swaps are carried over to a copy of the base that keeps every wire.
     foreach {layer adjustment} $global_route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -sequence vt_swap
     puts "eco: [hold_vt_swaps 20.0 0] cells swapped to RVT for hold"
-    global_route -end_incremental
 } else {
     repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -sequence vt_swap,sizeup
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
@@ -153,7 +153,11 @@ foreach inst [$block getInsts] {
 puts [format "eco: round %d, %d cells resized, swapped or added (%.2f%% of the base), %d moved (%.2f%%), SLVT %.1f%%" \
     $round $changed [expr {100.0 * $changed / $base_count}] $moved [expr {100.0 * $moved / $base_count}] \
     [expr {100.0 * $slvt / $cells}]]
-write_db [file join $build_dir round$round.odb]
+if {$vt_only} {
+    apply_vt_swaps eco $before $start [file join $build_dir round$round.odb]
+} else {
+    write_db [file join $build_dir round$round.odb]
+}
 if {$changed > $eco_change_share * $base_count || $moved > $eco_move_share * $base_count || $slvt > $slvt_cap * $cells} {
     puts "eco: round $round is over the revision's limits"
     exit 1

@@ -19,8 +19,7 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # Setup by faster Vt, then hold by slower Vt
-# The global router follows every swap through its database callbacks and crashes without routes of its own
-# (in addDirtyNet), so it runs incrementally on the stored guides around the swaps. Its new guides are not used.
+# The global router runs incrementally on the stored guides, since the resizer's swaps crash it otherwise.
 set before [cell_states]
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -28,21 +27,10 @@ foreach {layer adjustment} $global_route_adjustments {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_iterations 1000
 puts "post_route_vt: [hold_vt_swaps 20.0 1] cells swapped to RVT for hold"
-global_route -end_incremental
-set changed 0
-dict for {name state} [cell_states] {
-    if {[dict get $before $name] ne $state} {
-        incr changed
-        if {[lrange [dict get $before $name] 1 3] ne [lrange $state 1 3]} {
-            error "post_route_vt: $name changed more than its Vt"
-        }
-    }
-}
-puts "post_route_vt: $changed cells swapped"
-write_db [file join $build_dir post_route.odb]
+apply_vt_swaps post_route_vt $before [file join $build_dir post_route_2.odb] [file join $build_dir post_route.odb]
 
 # Timing after the swaps, on the same parasitics
-puts "post_route_vt: after"
+puts "post_route_vt: after, on the second round's parasitics"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

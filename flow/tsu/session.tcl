@@ -409,3 +409,46 @@ proc hold_vt_swaps {setup_room allow_flops} {
     }
     return $swapped
 }
+
+# Vt swaps carried over to a second copy of the database
+# The resizer's swaps reach the global router, which crashes without routes of its own (in addDirtyNet), and
+# started on the stored guides it removes the wires of every swapped cell's nets. So the swaps chosen in the
+# session are applied to a fresh copy of the source database by odb alone, which keeps every wire. Fill is
+# left out of the copy, since the final stage fills again.
+proc apply_vt_swaps {prefix before source target} {
+    set swaps {}
+    dict for {name state} [cell_states] {
+        if {![dict exists $before $name]} {
+            continue
+        }
+        if {[dict get $before $name] ne $state} {
+            if {[lrange [dict get $before $name] 1 3] ne [lrange $state 1 3]} {
+                error "$prefix: $name changed more than its Vt"
+            }
+            dict set swaps $name [lindex $state 0]
+        }
+    }
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $source
+    set block [[$routed getChip] getBlock]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    dict for {name master} $swaps {
+        set inst [$block findInst $name]
+        $inst swapMaster [$routed findMaster $master]
+        if {[[$inst getMaster] getName] ne $master} {
+            error "$prefix: $name did not take $master"
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            error "$prefix: [$net getName] has no wires"
+        }
+    }
+    odb::write_db $routed $target
+    puts "$prefix: [dict size $swaps] cells swapped in $target, every signal net routed"
+    return [dict size $swaps]
+}
