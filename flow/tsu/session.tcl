@@ -416,17 +416,29 @@ proc hold_vt_swaps {setup_room allow_flops} {
 # session are applied to a fresh copy of the source database by odb alone, which keeps every wire. Fill is
 # left out of the copy, since the final stage fills again.
 proc apply_vt_swaps {prefix before source target} {
+    # A cell that the resizer sized as well keeps its size and takes only the new Vt.
     set swaps {}
+    set sized 0
     dict for {name state} [cell_states] {
         if {![dict exists $before $name]} {
+            error "$prefix: $name is new"
+        }
+        set old_master [lindex [dict get $before $name] 0]
+        set new_master [lindex $state 0]
+        if {$new_master eq $old_master} {
             continue
         }
-        if {[dict get $before $name] ne $state} {
-            if {[lrange [dict get $before $name] 1 3] ne [lrange $state 1 3]} {
-                error "$prefix: $name changed more than its Vt"
-            }
-            dict set swaps $name [lindex $state 0]
+        regexp {_ASAP7_75t_(L|R|SL)$} $new_master -> vt
+        set master [vt_master $old_master $vt]
+        if {$master ne $new_master} {
+            incr sized
         }
+        if {$master ne "" && $master ne $old_master} {
+            dict set swaps $name $master
+        }
+    }
+    if {$sized} {
+        puts "$prefix: $sized sized cells keep their size and take only the new Vt"
     }
     set routed [odb::dbDatabase_create]
     odb::read_db $routed $source
