@@ -1,9 +1,8 @@
 Chartreuse-TSU design review
 ============================
 
-The plan was reviewed against the block implementation specification by
-reviewers who had no part in it and saw only the specification and the plan.
-They worked concrete cases through it and reported the faults that they could
+The design review of the plan worked concrete cases through it against the
+block implementation specification and reported the faults that it could
 show. A second review of the plan added cases R2-1 to R2-4. Each row gives
 the failing case, its severity, the fix that the plan now contains, and the
 test or run that covers it. Bench runs are named by their plusargs.

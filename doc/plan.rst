@@ -222,6 +222,15 @@ throughout functional operation, which keeps the intake port registers at
 the same tree depth as the others. Leaf gates, inferred in synthesis, serve
 each register group with a common enable.
 
+The load buffer has no root gate of its own. It is clocked from the intake
+and arrival-port gate, whose leaf gates under it still close when no load
+row is expected or buffered. On the third pass's first repair round, its
+2,459 cells drew 0.885 mW of the 25.6 mW of standard-cell power on
+sign-off's workload (3.5%, sign-off's ``power/instances.tsv``) and 0.033 mW
+of the 2.024 mW idle (1.6%, ``make power-check``). A root gate would save at
+most the part of the intake trunk that feeds those leaf gates, and would
+change the frozen RTL, so it is not built.
+
 While a reset is asserted, every enable of its domain is forced on and the
 enable flops reset to one, so the synchronous reset reaches every flop. When
 idle, only the intake and arrival-port valid registers, the enable flops,
@@ -252,10 +261,11 @@ clock, still arrives after the hold time of the read registers.
 Sign-off measures each port register against the mean clock arrival over
 every register of the clock, macros included, and allows 5% of the period
 either side. After the tree, the port registers are brought within 25 ps of
-that mean, taken on late arrivals at SS. A register that arrives early moves
-behind a ``BUFx2`` of its own on its leaf net, and one that arrives late
-moves up to the input of its leaf buffer, in repeated rounds. A leaf buffer
-left with no load is removed. Routed clock wires do not run as the tree's
+that mean, taken on late arrivals at SS. Registers that arrive early move
+behind a ``BUFx4`` placed among them, at most six to a buffer, and one that
+arrives late moves up to the input of its leaf buffer, unless that input is
+itself early, in repeated rounds. A leaf buffer left with no load is
+removed. Routed clock wires do not run as the tree's
 estimate had them, so the same rounds run twice more: at global routing with
 global-route parasitics, and on the routed database with extracted
 parasitics, ahead of the final repairs.
@@ -352,17 +362,26 @@ Global routing runs with fixed layer adjustments and must leave no
 overflow. The port registers are brought together again, and slew,
 capacitance, setup and hold are repaired, with placement parasitics under an
 incremental route; setup is then repaired once more with global-route
-parasitics. Detailed routing follows. The routed database is then extracted,
-and a last stage balances the port registers, repairs slew, capacitance,
-setup and hold with those parasitics, and legalizes only the new and resized
-cells. An incremental detailed route of the changed nets alone failed on
-this block, and a route from a fresh global route undoes the repairs, so
-the final stage takes the route stage's database until the incremental
-route works. Fill, the final database and the views come last.
+parasitics. Detailed routing follows.
+
+The routed block is then repaired in two rounds. Each round extracts the
+block, starts an incremental global route, balances the port registers,
+repairs slew, capacitance, setup and hold, legalizes only the new and
+resized cells, and ends the incremental route, which routes the changed nets
+among the others' guides. Every signal wire is then drawn again inside those
+guides, since keeping the untouched wires left the detailed router with
+millions of markers. The repairs see the nets that they add without wires,
+and the first round came out about 40 ps short of its own estimate, so the
+second round repairs with a 15 ps margin. A last round swaps Vt alone,
+faster cells for setup and RVT cells, the launching flop included, for hold.
+The three flavours share footprint and pins, so no wire changes and the
+second round's extraction still holds. Fill, the final database and the
+views come last.
 
 The 800 MHz revision starts from the base's final database. Each ECO round
-holds flops, clock gates, the clock tree, macros and taps, repairs setup by
-sizing, Vt swaps and buffers and then hold, and routes the block again in
-the same way. The rounds count the cells that they resize, swap or add against
+holds flops, clock gates, the clock tree, macros and taps. The first round
+swaps Vt alone on the base's extraction and needs no routing. A second
+round, where one is needed, also sizes cells and adds hold buffers, and
+routes the block again in the same way as the repair stage. The rounds count the cells that they resize, swap or add against
 3% of the base's cells and the cells they move against 2%, and keep SLVT
 under 35% of cells.

@@ -115,6 +115,47 @@ parasitics. Cells exclude taps and end caps.
      - 81,739
      - not reported
 
+   * - third pass, route stage (port registers aimed at the mean)
+     - fcc30a6
+     - detailed route, extracted in the flow
+     - -51.6
+     - -1,188
+     - -116.3
+     - 0
+     - 0 (router)
+     - 74,637
+     - not reported
+   * - third pass, repair round 1
+     - fcc30a6
+     - routed repair round, extracted in the flow and signed off
+     - -31.6
+     - -1,234
+     - -35.7 at FF, -26.1 at SS
+     - 0
+     - 0 (router and deck)
+     - 80,129
+     - 11,316
+   * - third pass, repair round 2 and Vt round
+     - 5632878
+     - GDS and the whole sign-off; FAIL in slack (a pending row to remove), open in slack, clocks, electrical and record
+     - +5.7
+     - 0
+     - -2.6 at FF (one endpoint); shift -0.8 at SS
+     - 0
+     - 0 (router and deck)
+     - 84,889
+     - 11,665
+   * - 800 MHz ECO round 1 (Vt swaps) on the third pass
+     - 5632878
+     - GDS and the whole sign-off of ``tsu_800``
+     - +6.0 at 1.250 ns
+     - 0
+     - -2.6 at FF
+     - 0
+     - 0 (no routing change)
+     - 84,889
+     - not reported
+
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
-``second-pass.rst``.
+``second-pass.rst``, ``third-pass.rst``.

@@ -42,3 +42,7 @@ max = 2546
 [[goal]]
 figure = "cells_moved"
 max = 1697
+
+# The workload runs the revision's period
+[power]
+workload = "test=workload +period_ns=1.25"

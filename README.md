@@ -12,7 +12,7 @@ by timing ECO rounds on the routed base.
 
 ![routed tsu, cells coloured by unit](runs/tsu_layout.png)
 
-The picture is the routed block of the second pass (runs/second-pass.rst),
+The picture is the final block of the third pass (runs/third-pass.rst),
 drawn from its DEF. The sixteen macros stand in three columns (slate blue),
 with the two banks back to back in the middle one, and the 25 um channels
 between the columns hold the banks' own logic (white). Cells are coloured by
@@ -23,77 +23,84 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 
 ## Status
 
-The block is not signed off, and the 800 MHz revision has not been built.
-Figures below come from the second pass: placement, clock tree and route
-stage as the flow of commit 66a9dff builds them, then the final stage, GDS,
-views and the whole sign-off (`scripts/signoff.sh tsu`) of commit 5841832
-on that routed database. Sign-off passed 26 checks and failed in slack and
-record (the figures moved from the first pass and were not recorded again),
-with clocks and electrical open; every miss stands in `signoff/pending`.
-The port-register rounds of the tree and route stages have since changed
-their aim (see Open), so the next `make` of those stages differs from this
-run.
+The block is not signed off. Figures below come from the third pass
+(runs/third-pass.rst): the placement of the second pass, then the clock
+tree, route stage, two routed repair rounds and a Vt-only round, the final
+stage, GDS, views and the whole sign-off (`scripts/signoff.sh tsu`) with the
+scripts of commit 5632878, run stage by stage rather than by one `make
+signoff` from a clean checkout. The base passed 26 sign-off checks and every
+own check. Sign-off failed in slack and clocks only where a pending row had
+gone stale (setup and port skew now pass), and left open hold on one
+endpoint (-2.6 ps at FF), one clock pin's slew at TT, 303 slew and 2
+capacitance pins, and record. The 800 MHz revision is one ECO round of 168
+Vt swaps on that base, at +6.0 ps of setup at 1.250 ns, with the base's hold
+and electrical misses; its sign-off is in runs/runs.rst. Release 1.0 is not
+named, since no `make signoff` from a clean checkout has run both
+revisions.
 
-| target (specification) | measured | run |
-| --- | --- | --- |
-| setup met at 800 MHz, SS, 5% OCV | not yet run at 800 MHz. At 775 MHz: -51.4 ps at SS (131 endpoints, TNS -1.96 ns); TT and FF met | second pass, sign-off |
-| hold met at SS and FF | -92.8 ps at SS, -82.4 ps at FF (770 endpoints), bank read data into the operand registers; the shift mode misses on the same paths, and no longer across the two clocks | second pass, sign-off |
-| SLVT at most 35% of cells | 0.7% of 80,833 cells | second pass (slvt-check) |
-| idle standard-cell power at most 15% of full load | 9.3% (1.838 mW idle, 19.835 mW on the workload), extracted parasitics | second pass (power-check) |
-| static IR drop at most 2.5% per rail | 1.97% (13.8 mV), each macro at 1.2 mW, 112.2 mW in all | second pass, sign-off (ir) |
-| utilization 52% at RTL freeze | 52.0% from the synthesized area (52.4% with scan flops and taps); 59.8% routed | `make place check-floorplan`, second pass |
-| eight scan chains within 10% | 1,779 to 1,780 flops per chain; a pattern shifts through all eight in the final netlist | second pass (chain-check, scan-check) |
-| a 16-row product in 16 cycles | 16 cycles | bench run `test=workload` |
-| about 48,000 placed cells (ceiling 96,000) | 62,209 placed, 80,833 routed with about 13,500 hold buffers | second pass |
-| port registers within 5% of the period of the mean clock arrival | 125.0 ps from the mean at SS, 89.6 ps at FF | second pass, sign-off (clocks) |
-| bench, coverage, mutants | all twelve runs pass, 100% of lines and branches, mutants above both bars | second pass, sign-off |
-
-The outline at 52% starting utilization is a core of 129.168 by 207.360 um
-and a die of 131.868 by 211.680 um, 1.6 to 1 with the east edge long. It
-comes from 8,340 um2 of standard cells at synthesis (9,369 um2 with scan
-flops) and 4,494 um2 of macros by their LEF (4,403 um2 by their Liberty).
+| target (specification) | 775 MHz base | 800 MHz revision | run |
+| --- | --- | --- | --- |
+| setup met at SS, 5% OCV | +5.7 ps at 1.290 ns (TT +196, FF +271) | +6.0 ps at 1.250 ns (flow's extraction) | third pass, sign-off; `tsu_800` round 1 |
+| hold met at SS, TT and FF | SS +15.9, TT +19.5, FF -2.6 ps (1 endpoint); shift -0.8 at SS, -2.3 at TT | the base's | third pass, sign-off |
+| port registers within 5% of the period of the mean clock arrival | passes at SS, TT and FF (was 125.0 ps at SS) | the base's tree | third pass, sign-off (clocks) |
+| clock-pin slew at most 60 ps at TT | 77.4 ps at one of 14,237 pins (was 135.2 ps at 15) | the base's | third pass, sign-off (clocks) |
+| slew and capacitance | 303 slew pins over 320 ps at SS, 2 capacitance pins | the base's | third pass, sign-off (electrical) |
+| SLVT at most 35% of cells | 0.99% of 84,889 cells | 1.2% | third pass (slvt-check); `tsu_800` round 1 |
+| idle standard-cell power at most 15% of full load | 7.5% (2.028 mW idle, 26.955 mW on the workload) | 7.6% (2.036 mW idle, 26.967 mW) | third pass (power-check); `tsu_800` round 1 (power-check) |
+| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 111.9 mW | not measured yet | third pass, sign-off (ir) |
+| outline at most 27,914 um2 | 27,914 um2 (131.868 by 211.680 um), utilization 60.9% routed | the base's | third pass, sign-off (size, placement) |
+| eight scan chains within 10% | 1,779 to 1,780 flops per chain, all eight shift in the final netlist | frozen | third pass (chain-check, scan-check) |
+| a 16-row product in 16 cycles | 16 cycles | the same RTL | bench run `test=workload` |
+| about 48,000 placed cells (ceiling 96,000) | 62,209 placed, 84,889 routed (13,489 hold buffers after round 1) | 84,889 | second and third passes |
+| ECO changes at most 3% of cells, moves at most 2% | | 168 swapped (0.20%), none moved | `tsu_800` round 1 |
+| bench, coverage, mutants, equivalence, LVS, DRC | pass | pass in the revision's sign-off run | third pass, sign-off |
 
 Closed: the specification and interface, the review table, the RTL with all
-sixteen macros, the bench and its model, the RTL assertions in a bench
-build of their own (`make assert-check`), constraints for `func` and
-`shift`, synthesis, floorplan, power grid, scan, placement, the clock tree
-with the `pmc_clk` delay, global and detailed routing with no overflow and
-no marker, fill, GDS, LVS, DRC, IR drop, power, equivalence, the hand-off
-views, and the own checks for scan shift, four-state reset, assertions,
-SLVT share, utilization, chain balance, idle power and clock insertion.
+sixteen macros (frozen at fc1a98c), the bench and its model, the RTL
+assertions in a bench build of their own (`make assert-check`), constraints
+for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
+the clock tree with the `pmc_clk` delay, global and detailed routing with no
+overflow and no marker, the repair stage on the routed database in two
+routed rounds and a Vt-only round, fill, GDS, LVS, DRC, IR drop, power,
+equivalence, the hand-off views and folders, and the own checks for scan
+shift, four-state reset, assertions, SLVT share, utilization, chain
+balance, idle power, clock insertion and the ECO's limits.
 
 Open (each in `signoff/pending` where sign-off measures it):
-- Hold, setup, slew and capacitance on the routed block. The repair stage
-  (`make post-route`) repairs them with extracted parasitics, but an
-  incremental detailed route of the changed nets crashed after 2.4 million
-  markers, and a route from a fresh global route lost 160 ps of setup
-  (-213.8 ps), so the final stage still takes the route stage's database.
-  The stage needs an incremental route that keeps the untouched wires.
-- Port skew. Sign-off measures the port registers against the mean clock
-  arrival over every register of `clk`, while the flow of this pass aimed
-  them at the late end of their own spread. The rounds now aim at that mean
-  in every stage; on the extracted routed database five rounds took the port
-  registers from up to 132 ps after it to between 48 ps before and 26 ps
-  after it (late arrivals at SS), and after the tree to between 25 ps before
-  and 12 ps after it. No route stage has run with the new aim yet.
-- Clock-pin slew at TT: 15 pins over 60 ps, worst 135.2 ps, in the operand
-  strip's leaf nets.
-- The 800 MHz ECO rounds (`make eco`, `signoff/tsu_800.toml`): written, not
-  run, and they route the block again as the repair stage does, so they
-  wait for the same incremental route. The hand-off of both revisions is
-  open with them.
-- The routed cell count is 68% above the plan's estimate, with about 13,500
-  hold buffers.
+- Hold at FF on one endpoint (-2.6 ps, a bank's read data into an operand
+  register) and in shift mode on one crossing endpoint (-0.8 ps at SS,
+  -2.3 ps at TT). The data cells are RVT already, so the next routed repair
+  round has to add a buffer.
+- Slew (303 pins at SS) and capacitance (2 pins). The repair rounds could not
+  rebuffer these nets on the routes loaded from the guides (RSZ-0075), and
+  one is the scan enable of a leaf clock gate.
+- One clock pin at 77.4 ps of slew at TT, behind a port delay buffer in the
+  operand strip.
+- Record: runs/signoff.csv still holds the first pass, and is written again
+  only for a database that passes.
+- The repair rounds draw every wire again, about 50 minutes a round, since
+  keeping the untouched wires gave millions of markers. Each round came out
+  20 to 40 ps short of its own estimate, because the repairs see their new
+  nets without wires.
+- A fresh global route of the repaired netlist before detailed routing, to
+  end the detoured guides that the correlation report found, was written
+  and stopped unrun, and is the next change to the route stage.
+- Clock insertion is about 495 ps at SS. The balancing delays at the root
+  (60 to 158 ps) follow from the deep intake and scheduler trunks, and the
+  bank branches arrive about 65 ps after the intake branch, which with the
+  input ports' zero minimum delay accounts for most of the 13,500 hold
+  buffers. The tree has not been rebuilt to cut them.
+- The 800 MHz revision's idle power and IR drop, its views' sign-off, and
+  release 1.0 with one `make signoff` from a clean checkout of both revisions.
+- The routed cell count is 77% above the specification's estimate.
 - Mutant survivors with no port-visible effect or out of a short bench's
   reach: a bank clock enable stuck on (power only), bit 16 of the busy
   counter (needs 65,536 busy cycles), and the reset value of the first
-  request synchronizer flop (answered within the rules for a read that
-  meets a core reset). The result registers' enable stuck on also survives
-  the sign-off mutants, whose bench builds without assertions; the
+  request synchronizer flop. The result registers' enable stuck on also
+  survives the sign-off mutants, whose bench builds without assertions; the
   `result_held` assertion of `make assert-check` catches it.
-- The plan names a root gate of its own for the load buffer. The RTL clocks
-  the load buffer from the intake and arrival-port gate, which is always
-  enabled in functional mode, so the load buffer is not gated when idle.
+
+## Documents
 
 ## Documents
 
@@ -101,6 +108,7 @@ Open (each in `signoff/pending` where sign-off measures it):
 | --- | --- |
 | `doc/plan.rst` | the specification of the implementation: units, pipeline, memories, clocks, gating, scan, floorplan, sizes |
 | `doc/interface.rst` | ports, micro-op format, ordering, resets, and the outcome where requests meet |
+| `doc/integration.rst` | what the core's integration needs beyond the views: outline and neighbours, clocks and their insertion, port budgets, resets, scan, supply and drop, rebuilding |
 | `doc/design_review.rst` | review findings with their fixes and the test or run that covers each |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -113,11 +121,13 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants`, the assertion run, `make place`, `signoff run --early` on the placed database, and the floorplan check with its bad case. About 35 minutes on 4 threads |
+| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. On a contended machine the steps took 1,356 s for placement, 427 s for the sources and 122 s for the assertions, about 28 minutes in all; the sources and assertions now run beside placement |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
-| `make cts route final gds views picture` | clock tree, routing, fill and final database with SPEF and netlist, GDS, the Liberty views for each corner with the SDCs, and the layout picture |
-| `make post-route` | repair of the routed block with extracted parasitics, routed again; not yet taken by the final stage |
-| `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: ECO rounds on the base's final database (`ECO_ROUNDS`, 2 by default), then fill, GDS and views |
+| `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed rounds and a Vt-only round), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
+| `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
+| `make eco-limits eco-limits-bad` | the revision's cells changed and moved, frozen cells and SLVT share against the base, and the same check failing on a revision with a moved macro, a resized flop and 4% of cells swapped |
+| `make hold-report clock-levels correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, and setup under placement, global-route and extracted parasitics, on a routed database |
+| `make handoff` | one folder for each revision under `build/handoff` with GDS, LEF, Liberty, netlist, SPEF, SDCs, pin order, sign-off's IR and power reports and the run records |
 | `make signoff` | rebuilds both revisions up to GDS and runs `signoff run` on `signoff/tsu.toml` and `signoff/tsu_800.toml` with the own checks beside each (`scripts/signoff.sh`) |
 | `make checks` | the own checks: scan shift, four-state reset of the RTL and the netlist, the RTL assertions, SLVT share, utilization, chain balance, idle power and clock insertion |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
@@ -126,6 +136,7 @@ The sign-off command is the installed `signoff`; the project writes no check
 of its own where that command measures. Placement runs on `THREADS`
 threads (4 by default), the clock tree and final stages on six pinned
 threads, and routing and the repair stage on ten. The route stage takes
-about 70 minutes, most of it in detailed routing.
+about 70 minutes, most of it in detailed routing, and each routed repair
+round about 50 minutes, since it draws every wire again.
 
 `build/` is where every stage writes. It can be a link to a cache folder.
