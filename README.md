@@ -33,21 +33,26 @@ own check. Sign-off failed in slack and clocks only where a pending row had
 gone stale (setup and port skew now pass), and left open hold on one
 endpoint (-2.6 ps at FF), one clock pin's slew at TT, 303 slew and 2
 capacitance pins, and record. The 800 MHz revision is one ECO round of 168
-Vt swaps on that base, at +6.0 ps of setup at 1.250 ns, with the base's hold
-and electrical misses; its sign-off is in runs/runs.rst. Release 1.0 is not
-named, since no `make signoff` from a clean checkout has run both
-revisions.
+Vt swaps on that base (`scripts/signoff.sh tsu_800` on commit ff92de1's
+scripts). Its sign-off passed 25 checks, frozen and the revision's goals
+among them, and every own check including the ECO limits, with setup met
+at 1.250 ns. Power and IR failed in that run because the workload ran at
+1.29 ns; with the bench given the revision's period (`[power]` in
+`signoff/tsu_800.toml`) a run of power and ir alone passed both. The rest
+is the base's hold, clock-slew and electrical misses, and record, which has
+no row for the revision yet. Release 1.0 is not named, since no `make
+signoff` from a clean checkout has run both revisions.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
 | --- | --- | --- | --- |
-| setup met at SS, 5% OCV | +5.7 ps at 1.290 ns (TT +196, FF +271) | +6.0 ps at 1.250 ns (flow's extraction) | third pass, sign-off; `tsu_800` round 1 |
+| setup met at SS, 5% OCV | +5.7 ps at 1.290 ns (TT +196, FF +271) | met at 1.250 ns (+6.0 ps in the flow's extraction) | third pass, sign-off; `tsu_800` sign-off |
 | hold met at SS, TT and FF | SS +15.9, TT +19.5, FF -2.6 ps (1 endpoint); shift -0.8 at SS, -2.3 at TT | the base's | third pass, sign-off |
 | port registers within 5% of the period of the mean clock arrival | passes at SS, TT and FF (was 125.0 ps at SS) | the base's tree | third pass, sign-off (clocks) |
 | clock-pin slew at most 60 ps at TT | 77.4 ps at one of 14,237 pins (was 135.2 ps at 15) | the base's | third pass, sign-off (clocks) |
 | slew and capacitance | 303 slew pins over 320 ps at SS, 2 capacitance pins | the base's | third pass, sign-off (electrical) |
 | SLVT at most 35% of cells | 0.99% of 84,889 cells | 1.2% | third pass (slvt-check); `tsu_800` round 1 |
 | idle standard-cell power at most 15% of full load | 7.5% (2.028 mW idle, 26.955 mW on the workload) | 7.6% (2.036 mW idle, 26.967 mW) | third pass (power-check); `tsu_800` round 1 (power-check) |
-| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 111.9 mW | not measured yet | third pass, sign-off (ir) |
+| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 111.9 mW | 2.02% (14.2 mV) at 114.8 mW, workload at 1.250 ns | third pass, sign-off (ir); `tsu_800` sign-off (power, ir) |
 | outline at most 27,914 um2 | 27,914 um2 (131.868 by 211.680 um), utilization 60.9% routed | the base's | third pass, sign-off (size, placement) |
 | eight scan chains within 10% | 1,779 to 1,780 flops per chain, all eight shift in the final netlist | frozen | third pass (chain-check, scan-check) |
 | a 16-row product in 16 cycles | 16 cycles | the same RTL | bench run `test=workload` |
@@ -62,7 +67,9 @@ for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
 the clock tree with the `pmc_clk` delay, global and detailed routing with no
 overflow and no marker, the repair stage on the routed database in two
 routed rounds and a Vt-only round, fill, GDS, LVS, DRC, IR drop, power,
-equivalence, the hand-off views and folders, and the own checks for scan
+equivalence, the hand-off views of both revisions and the base's hand-off
+folder (`make handoff`; the revision's waits for a sign-off run with IR
+drop), and the own checks for scan
 shift, four-state reset, assertions, SLVT share, utilization, chain
 balance, idle power, clock insertion and the ECO's limits.
 
