@@ -146,9 +146,9 @@ parasitics. Cells exclude taps and end caps.
      - 84,889
      - 11,665
    * - 800 MHz ECO round 1 (Vt swaps) on the third pass
-     - 5632878
-     - GDS and the whole sign-off of ``tsu_800``
-     - +6.0 at 1.250 ns
+     - 9cf805d
+     - GDS and the whole sign-off of ``tsu_800``; FAIL in power and ir (workload at 1.29 ns, passed again at 1.250 ns), open in slack, clocks, electrical and record
+     - +6.0 at 1.250 ns (flow); met in sign-off
      - 0
      - -2.6 at FF
      - 0

@@ -33,8 +33,8 @@ own check. Sign-off failed in slack and clocks only where a pending row had
 gone stale (setup and port skew now pass), and left open hold on one
 endpoint (-2.6 ps at FF), one clock pin's slew at TT, 303 slew and 2
 capacitance pins, and record. The 800 MHz revision is one ECO round of 168
-Vt swaps on that base (`scripts/signoff.sh tsu_800` on commit ff92de1's
-scripts). Its sign-off passed 25 checks, frozen and the revision's goals
+Vt swaps on that base (`scripts/signoff.sh tsu_800` with the scripts of
+commit 9cf805d). Its sign-off passed 25 checks, frozen and the revision's goals
 among them, and every own check including the ECO limits, with setup met
 at 1.250 ns. Power and IR failed in that run because the workload ran at
 1.29 ns; with the bench given the revision's period (`[power]` in
