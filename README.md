@@ -94,11 +94,14 @@ Open (each in `signoff/pending` where sign-off measures it):
   and stopped unrun, and is the next change to the route stage.
 - Clock insertion is about 495 ps at SS. The balancing delays at the root
   (60 to 158 ps) follow from the deep intake and scheduler trunks, and the
-  bank branches arrive about 65 ps after the intake branch, which with the
-  input ports' zero minimum delay accounts for most of the 13,500 hold
-  buffers. The tree has not been rebuilt to cut them.
-- The 800 MHz revision's idle power and IR drop, its views' sign-off, and
-  release 1.0 with one `make signoff` from a clean checkout of both revisions.
+  bank branches arrive about 65 ps after the intake branch. Those paths and
+  the input ports, whose minimum delay is zero, take most of the 13,500 hold
+  buffers that the report counts. The tree has not been rebuilt to cut them.
+- The 800 MHz revision's hand-off folder, which needs a whole sign-off run
+  with the corrected workload period, a routed second ECO round for the
+  hold and electrical misses, and release 1.0 with one `make signoff` from
+  a clean checkout of both revisions. The base does not yet leave hold met
+  at FF with margin for the revision's buffers.
 - The routed cell count is 77% above the specification's estimate.
 - Mutant survivors with no port-visible effect or out of a short bench's
   reach: a bank clock enable stuck on (power only), bit 16 of the busy
