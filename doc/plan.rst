@@ -372,11 +372,25 @@ among the others' guides. Every signal wire is then drawn again inside those
 guides, since keeping the untouched wires left the detailed router with
 millions of markers. The repairs see the nets that they add without wires,
 and the first round came out about 40 ps short of its own estimate, so the
-second round repairs with a 15 ps margin. A last round swaps Vt alone,
-faster cells for setup and RVT cells, the launching flop included, for hold.
-The three flavours share footprint and pins, so no wire changes and the
-second round's extraction still holds. Fill, the final database and the
-views come last.
+second round repairs with a 15 ps margin.
+
+A patch then mends what the rounds leave on a few nets, and is routed in the
+same way. Nets of weak drivers that the router drew several times their
+spread break the 320 ps slew limit, and the rounds cannot rebuffer a routed
+net. Each such net gets an LVT buffer beside a weak driver, or one buffer for
+each group of loads behind a strong one, and a clock net over the limit, or
+with a register clock pin over 57 ps at TT, gets its driver one size up. An
+endpoint that misses hold by less than 4 ps, in either mode, gets an RVT
+``BUFx2`` at its input when its setup slack is at least 40 ps. Shift-mode
+hold is read in a session of its own beforehand, since the sign-off SDC
+helpers take one mode a session. Keeping the untouched wires and routing
+only the changed nets was tried for this patch too, and left 252 markers
+between the new wires and the kept ones.
+
+A last round swaps Vt alone on the patch's extraction, faster cells for
+setup and RVT cells, the launching flop included, for hold. The three
+flavours share footprint and pins, so no wire changes and the extraction
+still holds. Fill, the final database and the views come last.
 
 The 800 MHz revision starts from the base's final database. Each ECO round
 holds flops, clock gates, the clock tree, macros and taps. The first round

@@ -1,8 +1,8 @@
-# Last repairs of the routed tsu by Vt swap alone, on the second repair round's extraction
+# Last repairs of the routed tsu by Vt swap alone, on the patch's extraction
 source [file join [file dirname [info script]] session.tcl]
 
 read_corners {slow fast}
-read_db [file join $build_dir post_route_2.odb]
+read_db [file join $build_dir post_route_patch.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -10,7 +10,7 @@ set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir post_route_2_after.spef]
+    read_spef -corner $corner [file join $build_dir post_route_patch_after.spef]
 }
 puts "post_route_vt: before"
 report_worst_slack -max -digits 1
@@ -27,10 +27,10 @@ foreach {layer adjustment} $global_route_adjustments {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_iterations 1000
 puts "post_route_vt: [hold_vt_swaps 20.0 1] cells swapped to RVT for hold"
-apply_vt_swaps post_route_vt $before [file join $build_dir post_route_2.odb] [file join $build_dir post_route.odb]
+apply_vt_swaps post_route_vt $before [file join $build_dir post_route_patch.odb] [file join $build_dir post_route.odb]
 
 # Timing after the swaps, on the same parasitics
-puts "post_route_vt: after, on the second round's parasitics"
+puts "post_route_vt: after, on the patch's parasitics"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

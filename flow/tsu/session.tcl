@@ -14,7 +14,8 @@ suppress_message STA 1111
 
 # Libraries by corner, the register file's typical view at both
 proc read_corners {corners} {
-    global libs vt_layout macro_lib
+    global libs vt_layout macro_lib loaded_corners
+    set loaded_corners $corners
     define_corners {*}$corners
     foreach corner $corners {
         foreach vt $vt_layout {
@@ -108,17 +109,18 @@ proc port_registers {clock_name} {
 # Parasitics extracted from the routed layout, read at both corners
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 proc read_extracted {name} {
-    global build_dir platform_dir
+    global build_dir platform_dir loaded_corners
     extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
     write_spef [file join $build_dir $name.spef]
-    foreach corner {slow fast} {
+    foreach corner $loaded_corners {
         read_spef -corner $corner [file join $build_dir $name.spef]
     }
 }
 
 # Repairs on a routed database
-# Each cell is recorded with its master, place, orientation and nets before a repair, and the nets of every cell
-# that the repair adds, removes, moves or resizes, or whose pins change nets, count as touched.
+# Each cell is recorded with its master, place, orientation and the net of each pin before a repair. Every net
+# of a cell that the repair adds, removes, moves or resizes counts as touched, and of a cell that stays as it
+# was, the nets that its pins leave or join.
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -126,7 +128,7 @@ proc cell_states {} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend nets [$net getName]
+                lappend nets [[$iterm getMTerm] getName] [$net getName]
             }
         }
         dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
@@ -139,18 +141,34 @@ proc changed_nets {before after} {
         if {[dict exists $before $name] && [dict get $before $name] eq $state} {
             continue
         }
-        foreach net [lindex $state 3] {
+        if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq [lrange $state 0 2]} {
+            set old_pins [lindex [dict get $before $name] 3]
+            set new_pins [lindex $state 3]
+            foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+                set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+                set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+                if {$old_net ne $new_net} {
+                    foreach net [list $old_net $new_net] {
+                        if {$net ne ""} {
+                            dict set dirty $net 1
+                        }
+                    }
+                }
+            }
+            continue
+        }
+        foreach net [dict values [lindex $state 3]] {
             dict set dirty $net 1
         }
         if {[dict exists $before $name]} {
-            foreach net [lindex [dict get $before $name] 3] {
+            foreach net [dict values [lindex [dict get $before $name] 3]] {
                 dict set dirty $net 1
             }
         }
     }
     dict for {name state} $before {
         if {![dict exists $after $name]} {
-            foreach net [lindex $state 3] {
+            foreach net [dict values [lindex $state 3]] {
                 dict set dirty $net 1
             }
         }
@@ -353,18 +371,70 @@ proc finish_repair_routing {name before} {
     puts "$name: wires of $destroyed nets destroyed, guides kept"
     global_connect
     write_db [file join $build_dir ${name}_grt.odb]
+    detailed_route_stage $name
+}
+
+# Detailed routing of a repair, saved as the stage's database
+proc detailed_route_stage {name} {
+    global build_dir
+    set block [ord::get_db_block]
     set start [clock seconds]
-    detailed_route \
-        -output_drc [file join $build_dir ${name}_drc.rpt] \
-        -droute_end_iter 64 \
-        -drc_report_iter_step 5 \
-        -verbose 1
+
+    # The router can stop on a pin that has no access point (DRT-1231), on a net whose wires it did not have to
+    # draw. The wires of that pin's cell are then destroyed too, and the route runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        # The router's messages are kept as well as shown, since the log file lags the error.
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc [file join $build_dir ${name}_drc.rpt] \
+                -droute_end_iter 64 \
+                -drc_report_iter_step 5 \
+                -verbose 1
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set blocked [blocked_pins $output]
+        puts "$name: detailed route stopped with \"$message\", [llength $blocked] pins without access point"
+        if {![string match *DRT-1231* $message] || $attempt == 4 || ![llength $blocked]} {
+            error $message
+        }
+        set destroyed 0
+        foreach pin_name $blocked {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "$name: no cell for the blocked pin $pin_name"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr destroyed
+                }
+            }
+        }
+        puts "$name: no access point on [join $blocked {, }], wires of $destroyed more nets destroyed"
+    }
     write_db [file join $build_dir $name.odb]
     set violations [drt::detailed_route_num_drvs]
     puts "$name: detailed route took [expr {[clock seconds] - $start}] s, $violations violations left"
     if {$violations > 0} {
         error "$name: the detailed route left violations, see [file join $build_dir ${name}_drc.rpt]"
     }
+}
+
+# Pins that the router found without an access point, from its messages
+proc blocked_pins {output} {
+    set pins {}
+    foreach line [split $output \n] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            dict set pins $pin 1
+        }
+    }
+    return [dict keys $pins]
 }
 
 # Repairs by Vt swap alone
@@ -463,4 +533,185 @@ proc apply_vt_swaps {prefix before source target} {
     odb::write_db $routed $target
     puts "$prefix: [dict size $swaps] cells swapped in $target, every signal net routed"
     return [dict size $swaps]
+}
+
+# Patches of a few nets on a routed database
+# Timing in every loaded corner: setup, and hold by corner.
+proc report_patch_timing {} {
+    global loaded_corners
+    report_worst_slack -max -digits 1
+    report_tns -digits 1
+    foreach corner $loaded_corners {
+        set path [lindex [find_timing_paths -scenes $corner -path_delay min -group_path_count 1] 0]
+        puts [format "worst slack min at %s %.1f" $corner [get_property $path slack]]
+    }
+    report_tns -min -digits 1
+}
+
+# Instance pin by the name that a report prints, with or without the escapes of the bus brackets
+proc find_reported_pin {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+        set pin [sta::find_pin [string map {\[ \\\[ \] \\\]} $pin_name]]
+    }
+    return $pin
+}
+
+# Nets of register clock pins over a slew at one corner
+# OpenSTA's slew check leaves out a -clock_path limit, so each pin's slew is read from report_slews.
+proc slow_clock_pin_nets {scene limit} {
+    set nets {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+        if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} {
+            continue
+        }
+        sta::redirect_string_begin
+        report_slews -scenes $scene -digits 2 $pin
+        set text [sta::redirect_string_end]
+        if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+            error "slow_clock_pin_nets: no slew in \"$text\""
+        }
+        if {max($rise, $fall) > $limit} {
+            puts "slow_clock_pin_nets: [get_full_name $pin] [format %.1f [expr {max($rise, $fall)}]] ps at $scene"
+            dict set nets [[sta::sta_to_db_pin $pin] getNet] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Nets with a pin over the slew or capacitance limits at one corner
+proc violator_nets {scene} {
+    sta::redirect_string_begin
+    report_check_types -scenes $scene -max_slew -max_capacitance -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        if {[llength [get_ports -quiet $pin_name]]} {
+            puts "violator_nets: port $pin_name is over a limit at $scene"
+            continue
+        }
+        set pin [find_reported_pin $pin_name]
+        if {$pin eq "NULL"} {
+            error "violator_nets: no pin $pin_name"
+        }
+        dict set nets [[sta::sta_to_db_pin $pin] getNet] 1
+    }
+    return [dict keys $nets]
+}
+
+# The driver of a clock net one buffer size up, in its own Vt
+proc upsize_driver {net} {
+    set inst [[net_driver $net] getInst]
+    set master [[$inst getMaster] getName]
+    set sizes {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt]
+        || [set index [lsearch -exact $sizes $size]] < 0 || $index == [llength $sizes] - 1} {
+        puts "upsize_driver: [$inst getName] ($master) on [$net getName] has no larger size"
+        return 0
+    }
+    set larger [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+    replace_cell [$inst getName] $larger
+    puts "upsize_driver: [$inst getName] on [$net getName] from $master to $larger"
+    return 1
+}
+
+# A data net split by buffers
+# A weak driver gets one buffer beside it for every load. Behind a strong driver, loads within about 30 um of
+# each other share one buffer at their middle.
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+proc compare_first {first second} {
+    return [expr {[lindex $first 0] < [lindex $second 0] ? -1 : ([lindex $first 0] > [lindex $second 0])}]
+}
+proc buffer_net {net} {
+    global patch_buffer_index
+    set driver [net_driver $net]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [iterm_xy $iterm] x y
+        lappend loads [list $x $y $iterm]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $loads]} {
+        return 0
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x > $span_y ? 0 : 1}]
+    set span [expr {max($span_x, $span_y)}]
+    set groups [expr {max(int(ceil($span / 30.0)), int(ceil([llength $loads] / 16.0)))}]
+    set sorted [lsort -real -index $axis $loads]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    set weak [regexp {x1_|xp[0-9]+_|x1p5_} [[[$driver getInst] getMaster] getName]]
+    if {$weak} {
+        set groups 1
+        set size [llength $sorted]
+    }
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        set pins [lmap load $group {sta::find_pin "[[[lindex $load 2] getInst] getName]/[[[lindex $load 2] getMTerm] getName]"}]
+        if {$weak} {
+            set location [iterm_xy $driver]
+        } else {
+            set location [list [mean [lmap load $group {lindex $load 0}]] [mean [lmap load $group {lindex $load 1}]]]
+        }
+        set cell [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        set buffer_name patch_slew_[incr patch_buffer_index]
+        insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $pins \
+            -location $location -buffer_name $buffer_name -net_name $buffer_name
+    }
+    puts [format "buffer_net: %s, %d loads over %.1f um, %d buffers" [$net getName] [llength $loads] $span $groups]
+    return 1
+}
+
+# Hold buffers at the endpoints that miss hold at one corner by less than the margin
+proc hold_buffers_at {scene margin setup_room} {
+    global patch_buffer_index
+    set added 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        # Path ends go stale at the first edit, so their pins and slacks are read first.
+        set targets {}
+        foreach end [find_timing_paths -scenes $scene -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+            lappend targets [list [get_property $end endpoint] [get_property $end slack]]
+        }
+        set inserted 0
+        foreach target $targets {
+            lassign $target pin hold
+            if {[$pin is_top_level_port]} {
+                puts "hold_buffers_at: output [get_full_name $pin] misses hold at $scene and stays"
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup ne "" && $setup < $setup_room} {
+                puts "hold_buffers_at: [get_full_name $pin] has [format %.1f $setup] ps of setup, too little for a hold buffer"
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set buffer_name patch_hold_[incr patch_buffer_index]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list $pin] \
+                -location [iterm_xy $iterm] -buffer_name $buffer_name -net_name $buffer_name
+            puts [format "hold_buffers_at: %s at %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] $scene $hold $setup]
+            incr inserted
+        }
+        incr added $inserted
+        if {!$inserted} {
+            break
+        }
+    }
+    return $added
 }
