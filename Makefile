@@ -178,20 +178,24 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(FLOW)/session.tcl $(FLOW)/clock.tcl $(FLO
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLOW)/congestion_picture.py
 	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
-# Repair with extracted parasitics, and routing again inside the kept guides, in two rounds, then a patch of
-# the few nets left over the slew limits or short of hold, routed the same way, then the last misses by Vt
-# swap alone on the patch's extraction
+# Repair with extracted parasitics, and routing again inside the kept guides, in two rounds, then two rounds
+# of a patch of the few nets left over the slew limits or short of hold, routed the same way, then the last
+# misses by Vt swap alone on the patch's extraction
 $(BUILD)/post_route_1.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
 	TSU_REPAIR_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_1.log $(FLOW)/post_route.tcl
 
 $(BUILD)/post_route_2.odb: $(BUILD)/post_route_1.odb
 	TSU_REPAIR_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_2.log $(FLOW)/post_route.tcl
 
-$(BUILD)/post_route_patch.odb: $(BUILD)/post_route_2.odb $(FLOW)/post_route_shift.tcl $(FLOW)/post_route_patch.tcl
-	$(BACKEND_RUN) -log $(BUILD)/post_route_shift.log $(FLOW)/post_route_shift.tcl
-	$(ROUTE_RUN) -log $(BUILD)/post_route_patch.log $(FLOW)/post_route_patch.tcl
+$(BUILD)/post_route_patch_1.odb: $(BUILD)/post_route_2.odb $(FLOW)/post_route_shift.tcl $(FLOW)/post_route_patch.tcl
+	TSU_PATCH_ROUND=1 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_1.log $(FLOW)/post_route_shift.tcl
+	TSU_PATCH_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_1.log $(FLOW)/post_route_patch.tcl
 
-$(BUILD)/post_route.odb: $(BUILD)/post_route_patch.odb $(FLOW)/post_route_vt.tcl
+$(BUILD)/post_route_patch_2.odb: $(BUILD)/post_route_patch_1.odb
+	TSU_PATCH_ROUND=2 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_2.log $(FLOW)/post_route_shift.tcl
+	TSU_PATCH_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_2.log $(FLOW)/post_route_patch.tcl
+
+$(BUILD)/post_route.odb: $(BUILD)/post_route_patch_2.odb $(FLOW)/post_route_vt.tcl
 	$(BACKEND_RUN) -log $(BUILD)/post_route_vt.log $(FLOW)/post_route_vt.tcl
 
 $(BUILD)/final.odb: $(BUILD)/post_route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl

@@ -1,9 +1,14 @@
 # Repairs of the routed tsu on a few nets: long nets over the slew limits, slow clock pins and the last hold misses
 source [file join [file dirname [info script]] session.tcl]
 
-set name post_route_patch
+# Rounds
+# A buffered net speeds up paths that met hold only through its slow slew, which the first round's estimate
+# cannot see, since it times the changed nets without wires. A second round mends the hold misses that follow.
+set round $::env(TSU_PATCH_ROUND)
+set name post_route_patch_$round
+set source [expr {$round == 1 ? "post_route_2.odb" : "post_route_patch_[expr {$round - 1}].odb"}]
 read_corners {slow typical fast}
-read_db [file join $build_dir post_route_2.odb]
+read_db [file join $build_dir $source]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -30,6 +35,7 @@ global_route -start_incremental
 detailed_placement
 set before [cell_states]
 set patch_buffer_index 0
+set patch_prefix patch$round
 
 # Long nets
 # Nets of weak drivers that the router drew several times their spread, and the port delay buffers' leaf nets
@@ -76,7 +82,7 @@ foreach pin_name [split [string trim [read $list_file]] \n] {
     }
     set pin [find_reported_pin $pin_name]
     set iterm [sta::sta_to_db_pin $pin]
-    if {[string match patch_hold_* [[[net_driver [$iterm getNet]] getInst] getName]]} {
+    if {[string match ${patch_prefix}_hold_* [[[net_driver [$iterm getNet]] getInst] getName]]} {
         puts "$name: $pin_name has a hold buffer already"
         continue
     }
@@ -85,7 +91,7 @@ foreach pin_name [split [string trim [read $list_file]] \n] {
         puts "$name: $pin_name has [format %.1f $setup] ps of setup, too little for a hold buffer"
         continue
     }
-    set buffer_name patch_hold_[incr patch_buffer_index]
+    set buffer_name ${patch_prefix}_hold_[incr patch_buffer_index]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list $pin] \
         -location [iterm_xy $iterm] -buffer_name $buffer_name -net_name $buffer_name
     puts "$name: hold buffer at $pin_name for scan shift"

@@ -1,9 +1,11 @@
 # Hold in scan shift on the routed tsu ahead of the patch, which buffers the endpoints listed here
 source [file join [file dirname [info script]] session.tcl]
 
-set name post_route_patch
+set round $::env(TSU_PATCH_ROUND)
+set name post_route_patch_$round
+set source [expr {$round == 1 ? "post_route_2.odb" : "post_route_patch_[expr {$round - 1}].odb"}]
 read_corners {slow typical fast}
-read_db [file join $build_dir post_route_2.odb]
+read_db [file join $build_dir $source]
 set ::clock_tree_built 1
 set_wire_parasitics
 define_process_corner -ext_model_index 0 X

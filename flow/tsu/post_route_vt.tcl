@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 read_corners {slow fast}
-read_db [file join $build_dir post_route_patch.odb]
+read_db [file join $build_dir post_route_patch_2.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -10,7 +10,7 @@ set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir post_route_patch_after.spef]
+    read_spef -corner $corner [file join $build_dir post_route_patch_2_after.spef]
 }
 puts "post_route_vt: before"
 report_worst_slack -max -digits 1
@@ -27,9 +27,9 @@ foreach {layer adjustment} $global_route_adjustments {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -max_iterations 1000
 puts "post_route_vt: [hold_vt_swaps 20.0 1] cells swapped to RVT for hold"
-apply_vt_swaps post_route_vt $before [file join $build_dir post_route_patch.odb] [file join $build_dir post_route.odb]
 
 # Timing after the swaps, on the same parasitics
+# This is read before the swaps are carried over: once the copy was loaded, the timer gave -1,260 ps of setup.
 puts "post_route_vt: after, on the patch's parasitics"
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -38,3 +38,4 @@ report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_vt_share post_route_vt
+apply_vt_swaps post_route_vt $before [file join $build_dir post_route_patch_2.odb] [file join $build_dir post_route.odb]

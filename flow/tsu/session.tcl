@@ -450,15 +450,23 @@ proc vt_master {master vt} {
 }
 proc hold_vt_swaps {setup_room allow_flops} {
     set swapped 0
-    foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    # Paths go stale at the first swap, so endpoints and the pins along each path are kept by name.
+    set endpoints [lmap end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        get_full_name [get_property $end endpoint]
+    }]
+    foreach endpoint $endpoints {
+        set end [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
         set slack [get_property $end slack]
-        set points [lreverse [get_property $end points]]
-        foreach point $points {
+        set pin_names [lmap point [lreverse [get_property $end points]] {get_full_name [$point pin]}]
+        foreach pin_name $pin_names {
             if {$slack >= 0} {
                 break
             }
-            set pin [$point pin]
-            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            if {[llength [get_ports -quiet $pin_name]]} {
+                continue
+            }
+            set pin [get_pins $pin_name]
+            if {[get_property $pin direction] ne "output"} {
                 continue
             }
             set inst [$pin instance]
@@ -474,7 +482,7 @@ proc hold_vt_swaps {setup_room allow_flops} {
             }
             replace_cell [get_full_name $inst] $slower
             incr swapped
-            set slack [get_property [lindex [find_timing_paths -path_delay min -to [get_property $end endpoint] -group_path_count 1] 0] slack]
+            set slack [get_property [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0] slack]
         }
     }
     return $swapped
@@ -633,7 +641,7 @@ proc compare_first {first second} {
     return [expr {[lindex $first 0] < [lindex $second 0] ? -1 : ([lindex $first 0] > [lindex $second 0])}]
 }
 proc buffer_net {net} {
-    global patch_buffer_index
+    global patch_buffer_index patch_prefix
     set driver [net_driver $net]
     set loads {}
     set xs {}
@@ -671,7 +679,7 @@ proc buffer_net {net} {
             set location [list [mean [lmap load $group {lindex $load 0}]] [mean [lmap load $group {lindex $load 1}]]]
         }
         set cell [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
-        set buffer_name patch_slew_[incr patch_buffer_index]
+        set buffer_name ${patch_prefix}_slew_[incr patch_buffer_index]
         insert_buffer -buffer_cell $cell -net [sta::find_net [$net getName]] -load_pins $pins \
             -location $location -buffer_name $buffer_name -net_name $buffer_name
     }
@@ -681,7 +689,7 @@ proc buffer_net {net} {
 
 # Hold buffers at the endpoints that miss hold at one corner by less than the margin
 proc hold_buffers_at {scene margin setup_room} {
-    global patch_buffer_index
+    global patch_buffer_index patch_prefix
     set added 0
     for {set pass 1} {$pass <= 3} {incr pass} {
         # Path ends go stale at the first edit, so their pins and slacks are read first.
@@ -702,7 +710,7 @@ proc hold_buffers_at {scene margin setup_room} {
                 continue
             }
             set iterm [sta::sta_to_db_pin $pin]
-            set buffer_name patch_hold_[incr patch_buffer_index]
+            set buffer_name ${patch_prefix}_hold_[incr patch_buffer_index]
             insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [sta::find_net [[$iterm getNet] getName]] -load_pins [list $pin] \
                 -location [iterm_xy $iterm] -buffer_name $buffer_name -net_name $buffer_name
             puts [format "hold_buffers_at: %s at %s, hold %.1f ps, setup %.1f ps" [get_full_name $pin] $scene $hold $setup]
