@@ -156,6 +156,47 @@ parasitics. Cells exclude taps and end caps.
      - 84,889
      - not reported
 
+   * - fourth pass, patch keeping the untouched wires, on the Vt round
+     - 7eb182b
+     - detailed route stopped at 252 markers after 64 iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 252 (router)
+     - not reported
+     - not reported
+   * - fourth pass, patch round 1 on repair round 2
+     - 7eb182b
+     - routed patch, extracted in the flow
+     - -5.8
+     - -22
+     - -37.6 at FF, -16.1 at SS
+     - 0
+     - 0 (router)
+     - 85,091
+     - not reported
+   * - fourth pass, patch round 2, Vt round and final
+     - 7c12cf4
+     - GDS and the whole sign-off; FAIL only through stale pending rows, open in electrical (5 slew pins), clocks (one pin at TT) and record
+     - +6.6
+     - 0
+     - +3.2 at FF, +11.3 at SS (func and shift)
+     - 0
+     - 0 (router and deck)
+     - 85,136
+     - 11,690
+   * - 800 MHz ECO round 1 (Vt swaps) on the fourth pass
+     - 7c12cf4
+     - GDS and the whole sign-off of ``tsu_800``; FAIL only through a stale pending row, open in electrical, clocks and record (the base's misses)
+     - +5.2 at 1.250 ns
+     - 0
+     - +3.2 at FF
+     - 0
+     - 0 (no routing change)
+     - 85,136
+     - not reported
+
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
-``second-pass.rst``, ``third-pass.rst``.
+``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``.
