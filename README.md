@@ -35,8 +35,7 @@ Setup and hold now pass in both modes at SS, TT and FF in both revisions,
 and so do port skew, capacitance, IR drop, power, DRC, LVS, equivalence and
 every own check. Each revision misses on three items: 5 pins over the
 320 ps slew limit at SS (the worst at 376 ps, the rest under 323 ps), one
-clock pin at 72.9 ps of slew at TT against 60 ps, and record, since
-`runs/signoff.csv` is written again only for a database that passes. The
+clock pin at 72.9 ps of slew at TT against 60 ps, and record. The
 base's verdict was SIGNOFF FAIL only because its pending rows for hold and
 capacitance had gone stale (those now pass and the rows are removed), and
 the revision's for the same reason on hold. Both runs wrote their figures
