@@ -202,6 +202,11 @@ among them, and every own check including the ECO's limits (112 cells,
 through its pending hold row, which had gone stale and is removed.
 
 
+A probe on the base's final database and its extraction, at SS alone, swapped
+the drivers of the 5 pins' nets to SLVT (three RVT gates, a ``BUFx2`` and one
+flop): no pin was then over 320 ps, and setup stayed at +6.6 ps. Hold at FF
+was not timed in that probe, and the swaps are not in the flow.
+
 What was not run
 ----------------
 

@@ -75,8 +75,9 @@ ECO's limits.
 Open (each in `signoff/pending`):
 - Slew: 5 pins over 320 ps at SS. The worst (376 ps) is the input of a
   buffer that the second patch round added and the legalizer placed away
-  from its driver; the other four are under 323 ps. A third patch round, or
-  a Vt swap of the drivers, is the next step.
+  from its driver; the other four are under 323 ps. A probe that swapped the
+  four drivers to SLVT on the final database cleared all five at SS
+  (runs/fourth-pass.rst); it is not in the flow yet.
 - One clock pin at 72.9 ps of slew at TT (`operand_stage.result_data[407]`).
   Sizing up its leaf driver twice took it from 77.4 ps only to 72.9 ps,
   since its own wire is long: it needs a clock buffer of its own.
