@@ -203,7 +203,7 @@ through its pending hold row, which had gone stale and is removed.
 
 
 A probe on the base's final database and its extraction, at SS alone, swapped
-the drivers of the 5 pins' nets to SLVT (three RVT gates, a ``BUFx2`` and one
+the drivers of the 5 pins' four nets to SLVT (two RVT gates, an RVT ``BUFx2`` and one
 flop): no pin was then over 320 ps, and setup stayed at +6.6 ps. Hold at FF
 was not timed in that probe, and the swaps are not in the flow.
 
