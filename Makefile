@@ -179,8 +179,8 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLO
 	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
 # Repair with extracted parasitics, and routing again inside the kept guides, in two rounds, then two rounds
-# of a patch of the few nets left over the slew limits or short of hold, routed the same way, then the last
-# misses by Vt swap alone on the patch's extraction
+# of a patch of the few nets left over the slew limits or short of hold, routed the same way, then slow
+# register clock pins moved to a nearer leaf net, and the last misses by Vt swap alone
 $(BUILD)/post_route_1.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
 	TSU_REPAIR_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_1.log $(FLOW)/post_route.tcl
 
@@ -195,7 +195,10 @@ $(BUILD)/post_route_patch_2.odb: $(BUILD)/post_route_patch_1.odb
 	TSU_PATCH_ROUND=2 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_2.log $(FLOW)/post_route_shift.tcl
 	TSU_PATCH_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_2.log $(FLOW)/post_route_patch.tcl
 
-$(BUILD)/post_route.odb: $(BUILD)/post_route_patch_2.odb $(FLOW)/post_route_vt.tcl
+$(BUILD)/post_route_clock.odb: $(BUILD)/post_route_patch_2.odb $(FLOW)/post_route_clock.tcl
+	$(ROUTE_RUN) -log $(BUILD)/post_route_clock.log $(FLOW)/post_route_clock.tcl
+
+$(BUILD)/post_route.odb: $(BUILD)/post_route_clock.odb $(FLOW)/post_route_vt.tcl
 	$(BACKEND_RUN) -log $(BUILD)/post_route_vt.log $(FLOW)/post_route_vt.tcl
 
 $(BUILD)/final.odb: $(BUILD)/post_route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
@@ -279,9 +282,13 @@ $(ECO_VIEWS)/$(DESIGN)_pin_order.tsv: $(ECO)/final.odb scripts/pin_order.tcl
 # and each revision's hand-off folder
 .PHONY: signoff handoff
 
+# The two revisions' sign-offs run side by side, each with its own log, since each takes about 50 minutes.
 signoff:
 	$(MAKE) gds views picture eco-gds eco-views
-	scripts/signoff.sh tsu; base=$$?; scripts/signoff.sh tsu_800; eco=$$?; \
+	scripts/signoff.sh tsu > build/signoff_tsu.out 2>&1 & base_pid=$$!; \
+	    scripts/signoff.sh tsu_800 > build/signoff_tsu_800.out 2>&1; eco=$$?; \
+	    wait $$base_pid; base=$$?; \
+	    tail -n 4 build/signoff_tsu.out build/signoff_tsu_800.out; \
 	    $(MAKE) handoff && [ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 # Views, netlist, parasitics, IR drop and power of the last sign-off run, pin order and run records

@@ -387,10 +387,17 @@ helpers take one mode a session. Keeping the untouched wires and routing
 only the changed nets was tried for this patch too, and left 252 markers
 between the new wires and the kept ones.
 
-A last round swaps Vt alone on the patch's extraction, faster cells for
-setup and RVT cells, the launching flop included, for hold. The three
-flavours share footprint and pins, so no wire changes and the extraction
-still holds. Fill, the final database and the views come last.
+A register clock pin that stays over 57 ps at TT after the patch sits far
+from its leaf buffer, so a larger driver does little. It moves to the
+nearest leaf net of the same clock gate whose registers' arrival at SS lies
+within 10 ps of its own, and the block is routed again in the same way.
+
+A last round swaps Vt alone on the extraction of that stage. The driver of
+each net still over 315 ps at SS takes SLVT first, then faster cells mend
+setup and RVT cells, the launching flop included, mend hold. Hold swaps
+leave the slew drivers alone. The three flavours share footprint and pins,
+so no wire changes and the extraction still holds. Fill, the final database
+and the views come last.
 
 The 800 MHz revision starts from the base's final database. Each ECO round
 holds flops, clock gates, the clock tree, macros and taps. The first round

@@ -448,7 +448,7 @@ proc vt_master {master vt} {
     }
     return $stem$vt
 }
-proc hold_vt_swaps {setup_room allow_flops} {
+proc hold_vt_swaps {setup_room allow_flops {keep {}}} {
     set swapped 0
     # Paths go stale at the first swap, so endpoints and the pins along each path are kept by name.
     set endpoints [lmap end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -474,6 +474,9 @@ proc hold_vt_swaps {setup_room allow_flops} {
             set slower [vt_master $master R]
             if {$slower eq "" || $slower eq $master || [string match ICG* $master] || [string match DLL* $master]
                 || (!$allow_flops && ([string match *DFF* $master] || [string match SDF* $master]))} {
+                continue
+            }
+            if {[get_full_name $inst] in $keep} {
                 continue
             }
             set setup_slack [get_property $pin slack_max]
@@ -567,8 +570,8 @@ proc find_reported_pin {pin_name} {
 
 # Nets of register clock pins over a slew at one corner
 # OpenSTA's slew check leaves out a -clock_path limit, so each pin's slew is read from report_slews.
-proc slow_clock_pin_nets {scene limit} {
-    set nets {}
+proc slow_clock_pins {scene limit} {
+    set pins {}
     foreach pin [get_pins -quiet [all_registers -clock_pins]] {
         if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} {
             continue
@@ -577,12 +580,19 @@ proc slow_clock_pin_nets {scene limit} {
         report_slews -scenes $scene -digits 2 $pin
         set text [sta::redirect_string_end]
         if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-            error "slow_clock_pin_nets: no slew in \"$text\""
+            error "slow_clock_pins: no slew in \"$text\""
         }
         if {max($rise, $fall) > $limit} {
-            puts "slow_clock_pin_nets: [get_full_name $pin] [format %.1f [expr {max($rise, $fall)}]] ps at $scene"
-            dict set nets [[sta::sta_to_db_pin $pin] getNet] 1
+            puts "slow_clock_pins: [get_full_name $pin] [format %.1f [expr {max($rise, $fall)}]] ps at $scene"
+            lappend pins $pin
         }
+    }
+    return $pins
+}
+proc slow_clock_pin_nets {scene limit} {
+    set nets {}
+    foreach pin [slow_clock_pins $scene $limit] {
+        dict set nets [[sta::sta_to_db_pin $pin] getNet] 1
     }
     return [dict keys $nets]
 }

@@ -1,0 +1,119 @@
+# Register clock pins far from their leaf buffer, moved to a nearer leaf net of the same clock gate
+source [file join [file dirname [info script]] session.tcl]
+
+set name post_route_clock
+read_corners {slow typical fast}
+read_db [file join $build_dir post_route_patch_2.odb]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_wire_parasitics
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+define_process_corner -ext_model_index 0 X
+foreach corner $loaded_corners {
+    read_spef -corner $corner [file join $build_dir post_route_patch_2_after.spef]
+}
+set parasitics_update {}
+sync_arrivals
+puts "$name: before"
+report_patch_timing
+
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+detailed_placement
+
+# Clock gate above a clock net, through the tree's buffers
+proc gate_above {net} {
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+    }
+    return ""
+}
+proc register_clock_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $pins
+}
+
+# Leaf nets by gate
+# A leaf net is a clock net that a buffer drives into registers. Its arrival is the mean over its registers.
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set pins [register_clock_pins $net]
+    if {![llength $pins]} {
+        continue
+    }
+    set gate [gate_above $net]
+    dict lappend leaves $gate [list $net [iterm_xy $driver] [mean [lmap pin $pins {late_arrival $pin}]]]
+}
+
+# Moves
+# A slow pin joins the nearest leaf net of its own gate whose arrival at SS lies within 10 ps of the pin's, so
+# that its paths keep their clock to within a few picoseconds. Its old leaf wire is long, which sizing its
+# driver up did not cure.
+set before [cell_states]
+set moved 0
+foreach pin [slow_clock_pins typical 57.0] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set gate [gate_above $net]
+    set arrival [late_arrival $pin]
+    lassign [iterm_xy $iterm] x y
+    lassign [iterm_xy [net_driver $net]] driver_x driver_y
+    set best ""
+    set best_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$gate ne "" && [dict exists $leaves $gate]} {
+        foreach leaf [dict get $leaves $gate] {
+            lassign $leaf leaf_net leaf_xy leaf_arrival
+            set distance [expr {abs($x - [lindex $leaf_xy 0]) + abs($y - [lindex $leaf_xy 1])}]
+            if {$leaf_net ne $net && $distance < $best_distance && abs($leaf_arrival - $arrival) <= 10.0} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts "$name: [get_full_name $pin] on [$net getName] has no nearer leaf net of $gate"
+        continue
+    }
+    lassign $best leaf_net leaf_xy leaf_arrival
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts [format "%s: %s from %s to %s, %.1f um from its driver, arrival %.1f ps against %.1f ps" \
+        $name [get_full_name $pin] [$net getName] [$leaf_net getName] $best_distance $leaf_arrival $arrival]
+    incr moved
+}
+puts "$name: $moved clock pins moved"
+
+# Routing of the changed nets
+# Drawing only the two changed nets again, with every other wire kept, stopped three times on pins without
+# access point (DRT-1231) on untouched scan enables, and left 9 shorts beside one of them after 64 iterations.
+# So every net is drawn again inside the kept guides, as in the patch rounds.
+finish_repair_routing $name $before
+
+# Timing after the move
+read_extracted ${name}_after
+puts "$name: after"
+report_patch_timing
+puts "$name: [llength [slow_clock_pins typical 57.0]] clock pins over 57 ps at TT"
+foreach scene {slow typical fast} {
+    report_check_types -scenes $scene -max_slew -max_capacitance -violators -no_line_splits
+}
