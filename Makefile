@@ -282,14 +282,17 @@ $(ECO_VIEWS)/$(DESIGN)_pin_order.tsv: $(ECO)/final.odb scripts/pin_order.tcl
 # and each revision's hand-off folder
 .PHONY: signoff handoff
 
-# The two revisions' sign-offs run side by side, each with its own log, since each takes about 50 minutes.
+# The base's sign-off runs while its views and the revision are built. The two sign-offs run one after the
+# other: side by side, their timing runs (two Python processes of about 12 GB and a dozen STA sessions of
+# about 3 GB) overran the 47 GB of memory and one was killed.
 signoff:
-	$(MAKE) gds views picture eco-gds eco-views
+	$(MAKE) gds
 	scripts/signoff.sh tsu > build/signoff_tsu.out 2>&1 & base_pid=$$!; \
-	    scripts/signoff.sh tsu_800 > build/signoff_tsu_800.out 2>&1; eco=$$?; \
+	    $(MAKE) views picture eco-gds eco-views; built=$$?; \
 	    wait $$base_pid; base=$$?; \
+	    scripts/signoff.sh tsu_800 > build/signoff_tsu_800.out 2>&1; eco=$$?; \
 	    tail -n 4 build/signoff_tsu.out build/signoff_tsu_800.out; \
-	    $(MAKE) handoff && [ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	    $(MAKE) handoff && [ $$built -eq 0 ] && [ $$base -eq 0 ] && [ $$eco -eq 0 ]
 
 # Views, netlist, parasitics, IR drop and power of the last sign-off run, pin order and run records
 handoff:
