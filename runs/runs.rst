@@ -196,7 +196,37 @@ parasitics. Cells exclude taps and end caps.
      - 0 (no routing change)
      - 85,136
      - not reported
+   * - fifth pass, clock stage (routing only the two changed nets)
+     - before 59f2e7a
+     - detailed route; stopped on DRT-1231 twice, then 9 markers after 64 iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 9 (router)
+     - 85,136
+     - not reported
+   * - fifth pass, clock stage drawn again, Vt round with SLVT slew drivers, final
+     - 59f2e7a, signed off at 47d2379
+     - GDS and the whole sign-off; SIGNOFF PASS
+     - +5.1
+     - 0
+     - +1.7 at FF, +12.4 at SS (func and shift)
+     - 0
+     - 0 (router and deck)
+     - 85,136
+     - 11,690
+   * - 800 MHz ECO round 1 (Vt swaps) on the fifth pass
+     - 59f2e7a, signed off at 123c650
+     - GDS and the whole sign-off of ``tsu_800``; SIGNOFF PASS
+     - +5.4 at 1.250 ns
+     - 0
+     - +1.7 at FF
+     - 0
+     - 0 (no routing change)
+     - 85,136
+     - 11,690
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
-``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``.
+``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``.
