@@ -108,7 +108,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit fe6b34a the steps took 1,049 s for placement, 102 s for the early sign-off and 27 s for the floorplan checks, with the sources (327 s) and assertions (147 s) beside placement, about 21 minutes in all; placement alone is most of it |
+| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 8dfeb9f, with an empty HOME, the steps took 1,012 s for placement, 89 s for the early sign-off and 23 s for the floorplan checks, with the sources (300 s) and assertions (151 s) beside placement, 18 min 44 s in all; placement alone is most of it |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, a routed move of slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
