@@ -149,14 +149,15 @@ clock-report:
 	    grep '^clock:' $(CHECKS)/clock_$$corner.log; done
 
 # Back end: clock tree, routing, final database, GDS and hand-off views
-# Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on ten in ROUTE_CPUS.
+# Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on fourteen in ROUTE_CPUS,
+# since the routed stages run one after another and the detailed routes take most of the flow's time.
 # Results repeat exactly only at the same thread counts. Pictures need Qt's offscreen platform.
 
 BACKEND_CPUS ?= 9-14
 BACKEND_THREADS ?= 6
 BACKEND_RUN = TSU_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash
-ROUTE_CPUS ?= 5-14
-ROUTE_THREADS ?= 10
+ROUTE_CPUS ?= 1-14
+ROUTE_THREADS ?= 14
 ROUTE_RUN = TSU_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS) openroad -exit -no_init -no_splash
 export PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
@@ -284,9 +285,12 @@ $(ECO_VIEWS)/$(DESIGN)_pin_order.tsv: $(ECO)/final.odb scripts/pin_order.tcl
 
 # The base's sign-off runs while its views and the revision are built. The two sign-offs run one after the
 # other: side by side, their timing runs (two Python processes of about 12 GB and a dozen STA sessions of
-# about 3 GB) overran the 47 GB of memory and one was killed.
+# about 3 GB) overran the 47 GB of memory and one was killed. RELEASE=1 runs the sign-off command with its
+# release bars, under which nothing may stand open.
+RELEASE ?= 0
 signoff:
 	$(MAKE) gds
+	export SIGNOFF_RELEASE=$(RELEASE); \
 	scripts/signoff.sh tsu > build/signoff_tsu.out 2>&1 & base_pid=$$!; \
 	    $(MAKE) views picture eco-gds eco-views; built=$$?; \
 	    wait $$base_pid; base=$$?; \

@@ -38,9 +38,11 @@ checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check 
 own_pid=$!
 
 # SIGNOFF_RECORD=1 writes this run's figures to runs/signoff.csv, for a run whose figures are to be kept
-record=()
-[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-signoff run "signoff/$config.toml" "${record[@]}" 2>&1 | tee "$log_dir/signoff.log"
+options=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && options=(--record)
+# SIGNOFF_RELEASE=1 judges the run by the release bars, under which nothing may stand open
+[ "${SIGNOFF_RELEASE:-0}" = 1 ] && options+=(--release)
+signoff run "signoff/$config.toml" "${options[@]}" 2>&1 | tee "$log_dir/signoff.log"
 verdict=$(tail -n 1 "$log_dir/signoff.log")
 wait $own_pid
 
