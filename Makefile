@@ -180,15 +180,16 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLO
 	$(ROUTE_RUN) -log $(BUILD)/route.log $(FLOW)/route.tcl
 
 # Repair with extracted parasitics, and routing again inside the kept guides, in two rounds, then two rounds
-# of a patch of the few nets left over the slew limits or short of hold, routed the same way, then slow
-# register clock pins moved to a nearer leaf net, and the last misses by Vt swap alone
+# of a patch of the few nets left over the slew limits or short of hold, routed the same way, the second of
+# which also moves slow register clock pins to a nearer leaf net, and the last misses by Vt swap alone
 $(BUILD)/post_route_1.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
 	TSU_REPAIR_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_1.log $(FLOW)/post_route.tcl
 
 $(BUILD)/post_route_2.odb: $(BUILD)/post_route_1.odb
 	TSU_REPAIR_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_2.log $(FLOW)/post_route.tcl
 
-$(BUILD)/post_route_patch_1.odb: $(BUILD)/post_route_2.odb $(FLOW)/post_route_shift.tcl $(FLOW)/post_route_patch.tcl
+$(BUILD)/post_route_patch_1.odb: $(BUILD)/post_route_2.odb $(FLOW)/post_route_shift.tcl $(FLOW)/post_route_patch.tcl \
+    $(FLOW)/clock_pins.tcl
 	TSU_PATCH_ROUND=1 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_1.log $(FLOW)/post_route_shift.tcl
 	TSU_PATCH_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_1.log $(FLOW)/post_route_patch.tcl
 
@@ -196,10 +197,7 @@ $(BUILD)/post_route_patch_2.odb: $(BUILD)/post_route_patch_1.odb
 	TSU_PATCH_ROUND=2 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_2.log $(FLOW)/post_route_shift.tcl
 	TSU_PATCH_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_2.log $(FLOW)/post_route_patch.tcl
 
-$(BUILD)/post_route_clock.odb: $(BUILD)/post_route_patch_2.odb $(FLOW)/post_route_clock.tcl
-	$(ROUTE_RUN) -log $(BUILD)/post_route_clock.log $(FLOW)/post_route_clock.tcl
-
-$(BUILD)/post_route.odb: $(BUILD)/post_route_clock.odb $(FLOW)/post_route_vt.tcl
+$(BUILD)/post_route.odb: $(BUILD)/post_route_patch_2.odb $(FLOW)/post_route_vt.tcl
 	$(BACKEND_RUN) -log $(BUILD)/post_route_vt.log $(FLOW)/post_route_vt.tcl
 
 $(BUILD)/final.odb: $(BUILD)/post_route.odb $(FLOW)/session.tcl $(FLOW)/final.tcl $(FLOW)/report_clock.tcl
@@ -283,18 +281,21 @@ $(ECO_VIEWS)/$(DESIGN)_pin_order.tsv: $(ECO)/final.odb scripts/pin_order.tcl
 # and each revision's hand-off folder
 .PHONY: signoff handoff
 
-# The base's sign-off runs while its views and the revision are built. The two sign-offs run one after the
-# other: side by side, their timing runs (two Python processes of about 12 GB and a dozen STA sessions of
-# about 3 GB) overran the 47 GB of memory and one was killed. RELEASE=1 runs the sign-off command with its
-# release bars, under which nothing may stand open.
+# The base's sign-off runs while its views and the revision are built, and the revision's beside it. The two
+# sign-offs need about 58 GB together (two Python processes of about 12 GB and a dozen STA sessions of about
+# 3 GB), and on 47 GB without swap the kernel killed one, so with less than 64 GB of memory and swap the
+# revision's waits for the base's. RELEASE=1 runs the sign-off command with its release bars, under which
+# nothing may stand open.
 RELEASE ?= 0
 signoff:
 	$(MAKE) gds
 	export SIGNOFF_RELEASE=$(RELEASE); \
 	scripts/signoff.sh tsu > build/signoff_tsu.out 2>&1 & base_pid=$$!; \
 	    $(MAKE) views picture eco-gds eco-views; built=$$?; \
-	    wait $$base_pid; base=$$?; \
+	    memory=$$(awk '/^(MemTotal|SwapTotal):/ {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
+	    if [ $$memory -lt 64 ]; then wait $$base_pid; base=$$?; base_pid=; fi; \
 	    scripts/signoff.sh tsu_800 > build/signoff_tsu_800.out 2>&1; eco=$$?; \
+	    if [ -n "$$base_pid" ]; then wait $$base_pid; base=$$?; fi; \
 	    tail -n 4 build/signoff_tsu.out build/signoff_tsu_800.out; \
 	    $(MAKE) handoff && [ $$built -eq 0 ] && [ $$base -eq 0 ] && [ $$eco -eq 0 ]
 

@@ -387,10 +387,11 @@ helpers take one mode a session. Keeping the untouched wires and routing
 only the changed nets was tried for this patch too, and left 252 markers
 between the new wires and the kept ones.
 
-A register clock pin that stays over 57 ps at TT after the patch sits far
-from its leaf buffer, so a larger driver does little. It moves to the
-nearest leaf net of the same clock gate whose registers' arrival at SS lies
-within 10 ps of its own, and the block is routed again in the same way.
+A register clock pin that stays over 57 ps at TT after the first patch
+round sits far from its leaf buffer, so a larger driver does little. The
+second round moves it to the nearest leaf net of the same clock gate whose
+registers' arrival at SS lies within 10 ps of its own, and routes it with
+its other changes.
 
 A last round swaps Vt alone on the extraction of that stage. The driver of
 each net still over 315 ps at SS takes SLVT first, then faster cells mend

@@ -37,6 +37,13 @@ set before [cell_states]
 set patch_buffer_index 0
 set patch_prefix patch$round
 
+# Slow register clock pins
+# A pin that the first round's driver sizing left over 57 ps at TT sits far from its leaf buffer, so the second
+# round moves it to a nearer leaf net of its own clock gate. It is routed with the round's other changes.
+if {$round == 2} {
+    source [file join [file dirname [info script]] clock_pins.tcl]
+}
+
 # Long nets
 # Nets of weak drivers that the router drew several times their spread, and the port delay buffers' leaf nets
 # in the operand strip, break the slew limits once routed. The repair rounds cannot rebuffer a routed net
@@ -112,6 +119,7 @@ finish_repair_routing $name $before
 read_extracted ${name}_after
 puts "$name: after"
 report_patch_timing
+puts "$name: [llength [slow_clock_pins typical 57.0]] clock pins over 57 ps at TT"
 foreach scene {slow typical fast} {
     report_check_types -scenes $scene -max_slew -max_capacitance -violators -no_line_splits
 }

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] session.tcl]
 
 read_corners {slow fast}
-read_db [file join $build_dir post_route_clock.odb]
+read_db [file join $build_dir post_route_patch_2.odb]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -10,7 +10,7 @@ set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir post_route_clock_after.spef]
+    read_spef -corner $corner [file join $build_dir post_route_patch_2_after.spef]
 }
 puts "post_route_vt: before"
 report_worst_slack -max -digits 1
@@ -65,4 +65,4 @@ report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_vt_share post_route_vt
-apply_vt_swaps post_route_vt $before [file join $build_dir post_route_clock.odb] [file join $build_dir post_route.odb]
+apply_vt_swaps post_route_vt $before [file join $build_dir post_route_patch_2.odb] [file join $build_dir post_route.odb]

@@ -1,29 +1,9 @@
 # Register clock pins far from their leaf buffer, moved to a nearer leaf net of the same clock gate
-source [file join [file dirname [info script]] session.tcl]
-
-set name post_route_clock
-read_corners {slow typical fast}
-read_db [file join $build_dir post_route_patch_2.odb]
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_constraints $sdc_func
-set_wire_parasitics
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $dont_use
-define_process_corner -ext_model_index 0 X
-foreach corner $loaded_corners {
-    read_spef -corner $corner [file join $build_dir post_route_patch_2_after.spef]
-}
+# The arrivals come from the extracted parasitics that the stage has read. Drawing only the changed clock nets
+# again, with every other wire kept, stopped three times on pins without access point (DRT-1231) on untouched
+# scan enables and left 9 shorts after 64 iterations, so the moves are routed with the stage's other changes.
 set parasitics_update {}
 sync_arrivals
-puts "$name: before"
-report_patch_timing
-
-foreach {layer adjustment} $global_route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-detailed_placement
 
 # Clock gate above a clock net, through the tree's buffers
 proc gate_above {net} {
@@ -69,7 +49,6 @@ foreach net [$block getNets] {
 # A slow pin joins the nearest leaf net of its own gate whose arrival at SS lies within 10 ps of the pin's, so
 # that its paths keep their clock to within a few picoseconds. Its old leaf wire is long, which sizing its
 # driver up did not cure.
-set before [cell_states]
 set moved 0
 foreach pin [slow_clock_pins typical 57.0] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -102,18 +81,3 @@ foreach pin [slow_clock_pins typical 57.0] {
     incr moved
 }
 puts "$name: $moved clock pins moved"
-
-# Routing of the changed nets
-# Drawing only the two changed nets again, with every other wire kept, stopped three times on pins without
-# access point (DRT-1231) on untouched scan enables, and left 9 shorts beside one of them after 64 iterations.
-# So every net is drawn again inside the kept guides, as in the patch rounds.
-finish_repair_routing $name $before
-
-# Timing after the move
-read_extracted ${name}_after
-puts "$name: after"
-report_patch_timing
-puts "$name: [llength [slow_clock_pins typical 57.0]] clock pins over 57 ps at TT"
-foreach scene {slow typical fast} {
-    report_check_types -scenes $scene -max_slew -max_capacitance -violators -no_line_splits
-}

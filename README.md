@@ -55,7 +55,7 @@ assertions in a bench build of their own (`make assert-check`), constraints
 for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
 the clock tree with the `pmc_clk` delay, global and detailed routing with no
 overflow and no marker, the repair stage on the routed database (two routed
-repair rounds, two routed patch rounds, a routed clock-pin move and a Vt-only
+repair rounds, two routed patch rounds, the second with a clock-pin move, and a Vt-only
 round), setup and hold in both modes at every corner in both revisions,
 port skew, clock-pin slew, slew and capacitance, fill, GDS, LVS, DRC, IR
 drop, power, equivalence, record, the hand-off views of both revisions, and
@@ -110,7 +110,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 8dfeb9f, with an empty HOME, the steps took 1,012 s for placement, 89 s for the early sign-off and 23 s for the floorplan checks, with the sources (300 s) and assertions (151 s) beside placement, 18 min 44 s in all; placement alone is most of it |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
-| `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, a routed move of slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
+| `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
 | `make eco-limits eco-limits-bad` | the revision's cells changed and moved, frozen cells and SLVT share against the base, and the same check failing on a revision with a moved macro, a resized flop and 4% of cells swapped |
 | `make hold-report clock-levels correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, and setup under placement, global-route and extracted parasitics, on a routed database |
