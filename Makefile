@@ -149,15 +149,16 @@ clock-report:
 	    grep '^clock:' $(CHECKS)/clock_$$corner.log; done
 
 # Back end: clock tree, routing, final database, GDS and hand-off views
-# Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on fourteen in ROUTE_CPUS,
-# since the routed stages run one after another and the detailed routes take most of the flow's time.
-# Results repeat exactly only at the same thread counts. Pictures need Qt's offscreen platform.
+# Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on ten in ROUTE_CPUS.
+# Results repeat exactly only at the same thread counts. Fourteen routing threads gained nothing in the route
+# stage, and repair round 1 then still had 34,169 markers after 110 minutes and four iterations, where ten
+# threads had finished the whole round in 39 minutes. Pictures need Qt's offscreen platform.
 
 BACKEND_CPUS ?= 9-14
 BACKEND_THREADS ?= 6
 BACKEND_RUN = TSU_THREADS=$(BACKEND_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(BACKEND_CPUS) openroad -exit -no_init -no_splash
-ROUTE_CPUS ?= 1-14
-ROUTE_THREADS ?= 14
+ROUTE_CPUS ?= 5-14
+ROUTE_THREADS ?= 10
 ROUTE_RUN = TSU_THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen taskset -c $(ROUTE_CPUS) openroad -exit -no_init -no_splash
 export PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
