@@ -151,7 +151,7 @@ clock-report:
 # Back end: clock tree, routing, final database, GDS and hand-off views
 # Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on ten in ROUTE_CPUS.
 # Results repeat exactly only at the same thread counts. Fourteen routing threads gained nothing in the route
-# stage, and repair round 1 then still had 34,169 markers after 110 minutes and four iterations, where ten
+# stage, and repair round 1 then still had 34,169 markers after 105 minutes, in its fourth iteration, where ten
 # threads had finished the whole round in 39 minutes. Pictures need Qt's offscreen platform.
 
 BACKEND_CPUS ?= 9-14

@@ -226,7 +226,17 @@ parasitics. Cells exclude taps and end caps.
      - 0 (no routing change)
      - 85,136
      - 11,690
+   * - clean clone of ddce018, routing on fourteen threads
+     - ddce018
+     - repair round 1, detailed route stopped in its fourth iteration
+     - -40.5 at the route stage's extraction
+     - -1,803.2
+     - -111.0, worst of SS and FF (route stage)
+     - 0
+     - 34,169 (router, round 1, stopped)
+     - 75,059 at the route stage
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
-``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``.
+``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``, ``clean-run.rst``.

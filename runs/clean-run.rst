@@ -1,0 +1,78 @@
+Clean-checkout run of make signoff
+==================================
+
+Release 1.0 needs one ``make signoff`` from a clean checkout that rebuilds
+both revisions and signs them off. The run started in the previous session
+at 47d2379 did not survive: its cache folder was gone when this session
+began, so a new clean clone started again from synthesis. Each clone has its
+own build folder in a cache folder, and ``make signoff RELEASE=1`` runs the
+sign-off command with its release bars.
+
+Fourteen routing threads
+------------------------
+
+With the routed stages running one after another, the first run of this
+session (a clone of ddce018) gave the detailed routes fourteen threads on
+cores 1 to 14 instead of ten on cores 5 to 14. Synthesis, floorplan and
+placement took 21 minutes, the clock tree 32 minutes. The route stage took
+77 minutes (global route 412 s, repair at global route 875 s, detailed route
+3,101 s), about as long as the 70 minutes of earlier passes on ten threads.
+Its router went from 25,145 markers after the first iteration to none after
+the twelfth, at about 9.7 busy cores of the 14::
+
+    [INFO DRT-0267] cpu time = 07:17:22, elapsed time = 00:45:00, memory = 14984.66 (MB), peak = 17765.80 (MB)
+    route: detailed route took 3101 s
+
+Repair round 1 read the route stage's extraction at -40.5 ps of setup
+(TNS -1,803.2 ps) and -111.0 ps of hold (TNS -44,605.6 ps), and its repairs
+(361 s) estimated +5.5 and +5.0 ps. It touched 10,812 nets, the incremental
+global route ended without congestion, and the wires of all 68,917 signal
+nets were destroyed with the guides kept. That redraw did not converge::
+
+    iteration  elapsed    markers after
+    0          21 min     64,922
+    1          23 min     38,686
+    2          19 min     36,752
+    3          31 min     34,169 at 70% of the block
+
+The route stage's own router had needed 12, 12, 9 and 4 minutes for the same
+iterations and stood at 153 markers after the fourth. The run was stopped at
+14:38, 105 minutes into round 1's detailed route. The clean clone of 47d2379
+in the previous session, on ten threads, had finished all of round 1 in 39
+minutes. The Makefile therefore routes on ten threads again (fdbc644).
+Whether the thread count or the different route stage database caused the
+slow redraw is not settled: the same round 1 redraw, from the same guides
+(``post_route_1_grt.odb``), was started on four threads for two iterations
+to compare the marker counts.
+
+Clock-pin move in the second patch round
+----------------------------------------
+
+The clock stage drew every wire again for one moved register clock pin in
+the fifth pass. The move now runs in the second patch round, before its
+long-net and hold edits, and is routed with them (1e06367), which saves one
+full detailed route. The moved code was run on this session's route stage
+database under placement parasitics, where it moved 68 of the 980 register
+clock pins over 57 ps at TT and reported the rest as having no nearer leaf
+net of their gate within 10 ps. That run checks the script, not closure. No
+database of the changed flow has been routed or signed off yet.
+
+Side-by-side sign-offs
+----------------------
+
+``make signoff`` now runs the revision's sign-off beside the base's when
+memory and swap together reach 64 GB, since the two need about 58 GB, and
+one after the other otherwise. This machine has 47 GB and no swap as it
+comes. With a 48 GB swap file added by hand the two would run side by
+side. Neither order has been timed in this session.
+
+Still open
+----------
+
+- The new clean run (a clone of fdbc644, started at 14:39) cannot finish in
+  this session. On this machine each routed round is 40 to 60 minutes or
+  more, and the flow from synthesis to both sign-offs is about eight hours,
+  longer than a working session.
+- The routed rounds redraw every wire inside the guides of an incremental
+  global route. A fresh global route of the repaired netlist before each
+  redraw, and fewer routed rounds, have not been tried.

@@ -28,8 +28,10 @@ Both revisions give SIGNOFF PASS on the databases of the fifth pass
 59f2e7a and signed off with `scripts/signoff.sh tsu` and `scripts/signoff.sh
 tsu_800` at commits 47d2379 and 123c650, which change only the record, the
 pending list and the order of the sign-offs in `make signoff`. Every own
-check passes. This is not yet the release: one `make signoff` from a clean
-checkout of 47d2379 was started and has not finished, so release 1.0 is not
+check passes. Since 1e06367 the slow clock pins move in the second patch
+round instead of a routed stage of their own, and no database of that flow
+has been signed off. This is not yet the release: no `make signoff` from a
+clean checkout has finished (runs/clean-run.rst), so release 1.0 is not
 named.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
@@ -64,19 +66,22 @@ utilization, chain balance, idle power, clock insertion and the ECO's limits.
 
 Open:
 - Release 1.0: one `make signoff` from a clean checkout of both revisions.
-  With the routed rounds drawing every wire again, the flow takes about
-  seven and a half hours from synthesis to both sign-offs, longer than one
-  working session, so the run started at 47d2379 goes on from its saved
-  stages in the next one.
+  On this machine the flow takes about eight hours from synthesis to both
+  sign-offs, longer than a working session. The clean run of 47d2379 lost
+  its cache folder between sessions, a run on fourteen routing threads was
+  stopped when repair round 1's redraw stood at 34,169 markers after 105
+  minutes, and a clean run of fdbc644 on ten threads was started
+  (runs/clean-run.rst).
 - Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
   revision, which therefore swaps Vt only. The hold-buffer count (about
   13,500) comes from the clock tree's depth and the bank branches arriving
   about 65 ps after the intake branch; the tree has not been rebuilt to cut
   them.
-- Each routed round draws every wire again, about 45 minutes, since keeping
-  the untouched wires left the router with markers it could not clear (252
-  in the patch, 9 in the clock stage after two DRT-1231 stops, millions in
-  the repair rounds).
+- Each routed round draws every wire again, 40 to 60 minutes or more,
+  since keeping the untouched wires left the router with markers it could
+  not clear (252 in the patch, 9 in the clock stage after two DRT-1231
+  stops, millions in the repair rounds). Four such rounds follow the route
+  stage, and they are most of the flow's time.
 - A fresh global route of the repaired netlist before detailed routing, to
   end the detoured guides that the correlation report found, is written up
   in runs/third-pass.rst and has not been run. Detoured clock nets also
@@ -115,7 +120,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make eco-limits eco-limits-bad` | the revision's cells changed and moved, frozen cells and SLVT share against the base, and the same check failing on a revision with a moved macro, a resized flop and 4% of cells swapped |
 | `make hold-report clock-levels correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, and setup under placement, global-route and extracted parasitics, on a routed database |
 | `make handoff` | one folder for each revision under `build/handoff` with GDS, LEF, Liberty, netlist, SPEF, SDCs, pin order, sign-off's IR and power reports and the run records |
-| `make signoff` | rebuilds both revisions up to GDS with their views, runs `signoff run` on `signoff/tsu.toml` and then on `signoff/tsu_800.toml` with the own checks beside each (`scripts/signoff.sh`), and builds the hand-off folders |
+| `make signoff` | rebuilds both revisions up to GDS with their views, runs `signoff run` on `signoff/tsu.toml` and on `signoff/tsu_800.toml` (side by side where memory and swap reach 64 GB, else one after the other) with the own checks beside each (`scripts/signoff.sh`), and builds the hand-off folders; `RELEASE=1` adds the release bars |
 | `make checks` | the own checks: scan shift, four-state reset of the RTL and the netlist, the RTL assertions, SLVT share, utilization, chain balance, idle power and clock insertion |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 
@@ -123,10 +128,12 @@ The sign-off command is the installed `signoff`; the project writes no check
 of its own where that command measures. Placement runs on `THREADS`
 threads (4 by default), the clock tree and final stages on six pinned
 threads, and routing and the repair stage on ten. The route stage takes
-about 70 minutes, most of it in detailed routing, and each routed repair or
-patch round and the clock stage about 50 minutes, since each draws every
-wire again. Synthesis and placement take about 20 minutes, and each
-revision's sign-off about 45, so `make signoff` takes about seven and a half
-hours on this machine (15 cores, 47 GB).
+about 75 minutes, most of it in detailed routing, and each routed repair or
+patch round 40 to 60 minutes or more, since each draws every wire again.
+Synthesis and placement take about 20 minutes, the clock tree about 30, and
+each revision's sign-off about 45. The two sign-offs run side by side only
+where memory and swap reach 64 GB (a swap file can be added for it), so
+`make signoff` takes about eight hours on this machine (15 cores, 47 GB).
+`make signoff RELEASE=1` judges both revisions by the release bars.
 
 `build/` is where every stage writes. It can be a link to a cache folder.
