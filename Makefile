@@ -150,9 +150,9 @@ clock-report:
 
 # Back end: clock tree, routing, final database, GDS and hand-off views
 # Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on ten in ROUTE_CPUS.
-# Results repeat exactly only at the same thread counts. Fourteen routing threads gained nothing in the route
-# stage, and repair round 1 then still had 34,169 markers after 105 minutes, in its fourth iteration, where ten
-# threads had finished the whole round in 39 minutes. Pictures need Qt's offscreen platform.
+# Fourteen routing threads gave a route stage no faster. The same redraw read 15,918 markers at 30% of its
+# first iteration on 4 threads and on 14, while two placements of the same netlist on the same threads
+# differed in one cell, so runs repeat closely, not always exactly. Pictures need Qt's offscreen platform.
 
 BACKEND_CPUS ?= 9-14
 BACKEND_THREADS ?= 6

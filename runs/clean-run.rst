@@ -38,12 +38,22 @@ nets were destroyed with the guides kept. That redraw did not converge::
 The route stage's own router had needed 12, 12, 9 and 4 minutes for the same
 iterations and stood at 153 markers after the fourth. The run was stopped at
 14:38, 105 minutes into round 1's detailed route. The clean clone of 47d2379
-in the previous session, on ten threads, had finished all of round 1 in 39
-minutes. The Makefile therefore routes on ten threads again (fdbc644).
-Whether the thread count or the different route stage database caused the
-slow redraw is not settled: the same round 1 redraw, from the same guides
-(``post_route_1_grt.odb``), was started on four threads for two iterations
-to compare the marker counts.
+in the previous session, on ten threads and another machine, had finished
+all of round 1 in 39 minutes.
+
+The thread count is not the cause. The same redraw from the same guides
+(``post_route_1_grt.odb``) on four threads read the same 15,918 markers at
+30% of its first iteration as on fourteen. The database is: placement of the
+same netlist on the same four threads, in this session's second clone,
+differed from the first clone's in one cell
+(``load_buffer.arrival_data[344]_reg``), so the flow repeats closely but
+not exactly, and the redraw inside the kept guides converges in about 40
+minutes on some databases and not within two hours on this one. Routing is
+back on ten threads (fdbc644), since fourteen gave a route stage no faster.
+
+A fresh global route of the same repaired netlist, followed by a detailed
+route of the whole block, was started on five threads to compare its
+markers and time with the redraw inside the kept guides.
 
 Clock-pin move in the second patch round
 ----------------------------------------
@@ -70,9 +80,10 @@ Still open
 ----------
 
 - The new clean run (a clone of fdbc644, started at 14:39) cannot finish in
-  this session. On this machine each routed round is 40 to 60 minutes or
-  more, and the flow from synthesis to both sign-offs is about eight hours,
-  longer than a working session.
-- The routed rounds redraw every wire inside the guides of an incremental
-  global route. A fresh global route of the repaired netlist before each
-  redraw, and fewer routed rounds, have not been tried.
+  this session. On this machine each routed round is 40 minutes to more than
+  two hours, and the flow from synthesis to both sign-offs is at least eight
+  hours, longer than a working session.
+- The redraw inside the guides of the incremental global route is the
+  flow's weak step: it did not converge on this session's database. A fresh
+  global route before each redraw, and fewer routed rounds, have not been
+  run through to timing.
