@@ -41,15 +41,17 @@ iterations and stood at 153 markers after the fourth. The run was stopped at
 in the previous session, on ten threads and another machine, had finished
 all of round 1 in 39 minutes.
 
-The thread count is not the cause. The same redraw from the same guides
+As far as it was compared, the redraw's markers did not depend on the
+thread count: the same redraw from the same guides
 (``post_route_1_grt.odb``) on four threads read the same 15,918 markers at
-30% of its first iteration as on fourteen. The database is: placement of the
-same netlist on the same four threads, in this session's second clone,
-differed from the first clone's in one cell
-(``load_buffer.arrival_data[344]_reg``), so the flow repeats closely but
-not exactly, and the redraw inside the kept guides converges in about 40
-minutes on some databases and not within two hours on this one. Routing is
-back on ten threads (fdbc644), since fourteen gave a route stage no faster.
+30% of its first iteration as on fourteen. The databases do differ between
+runs: placement of the same netlist on the same four threads, in this
+session's second clone, differed from the first clone's in one cell
+(``load_buffer.arrival_data[344]_reg``). So the flow repeats closely but
+not exactly, and the redraw inside the kept guides finished in 39 minutes on
+one clean clone and had not converged after 105 minutes on this one.
+Routing is back on ten threads (fdbc644), since fourteen gave a route stage
+no faster.
 
 A fresh global route of the same repaired netlist, followed by a detailed
 route of the whole block, was started on five threads to compare its
