@@ -66,7 +66,7 @@ utilization, chain balance, idle power, clock insertion and the ECO's limits.
 
 Open:
 - Release 1.0: one `make signoff` from a clean checkout of both revisions.
-  On this machine the flow takes about eight hours from synthesis to both
+  On this machine the flow takes at least eight hours from synthesis to both
   sign-offs, longer than a working session. The clean run of 47d2379 lost
   its cache folder between sessions, a run on fourteen routing threads was
   stopped when repair round 1's redraw stood at 34,169 markers after 105
@@ -133,7 +133,7 @@ patch round 40 to 60 minutes or more, since each draws every wire again.
 Synthesis and placement take about 20 minutes, the clock tree about 30, and
 each revision's sign-off about 45. The two sign-offs run side by side only
 where memory and swap reach 64 GB (a swap file can be added for it), so
-`make signoff` takes about eight hours on this machine (15 cores, 47 GB).
+`make signoff` takes at least eight hours on this machine (15 cores, 47 GB).
 `make signoff RELEASE=1` judges both revisions by the release bars.
 
 `build/` is where every stage writes. It can be a link to a cache folder.
