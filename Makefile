@@ -150,9 +150,11 @@ clock-report:
 
 # Back end: clock tree, routing, final database, GDS and hand-off views
 # Each stage runs on six threads pinned to the cores in BACKEND_CPUS, and routing on ten in ROUTE_CPUS.
-# Fourteen routing threads gave a route stage no faster. The same redraw read 15,918 markers at 30% of its
-# first iteration on 4 threads and on 14, while two placements of the same netlist on the same threads
-# differed in one cell, so runs repeat closely, not always exactly. Pictures need Qt's offscreen platform.
+# Fourteen routing threads took the route stage's detailed route from 3,573 s to 3,101 s on one machine;
+# routing stays on ten, the count of the signed-off passes, until a whole run on fourteen has closed. The
+# same redraw read 15,918 markers at 30% of its first iteration on 4 threads and on 14, while two placements
+# of the same netlist on the same threads differed in one cell, so runs repeat closely, not always exactly.
+# Pictures need Qt's offscreen platform.
 
 BACKEND_CPUS ?= 9-14
 BACKEND_THREADS ?= 6

@@ -50,12 +50,28 @@ session's second clone, differed from the first clone's in one cell
 (``load_buffer.arrival_data[344]_reg``). So the flow repeats closely but
 not exactly, and the redraw inside the kept guides finished in 39 minutes on
 one clean clone and had not converged after 105 minutes on this one.
-Routing is back on ten threads (fdbc644), since fourteen gave a route stage
-no faster.
+Routing is back on ten threads (fdbc644), the count of the signed-off
+passes. On this machine fourteen threads did help the route stage: its
+detailed route took 3,101 s on fourteen and 3,573 s on ten in the next clone.
 
-A fresh global route of the same repaired netlist, followed by a detailed
-route of the whole block, was started on five threads to compare its
-markers and time with the redraw inside the kept guides.
+A fresh global route of the same repaired netlist, for a whole-block
+detailed route after it, was run on five threads. It did not end: after 55
+of its 100 extra iterations and two hours it was still removing overflow,
+where the route stage's global route of the unrepaired netlist had needed 10
+(412 s). The repaired netlist, with the hold buffers and the 10,812 touched
+nets of round 1, is far more crowded than the routed one, and a fresh global
+route is no quicker way to route it.
+
+Clean clone of fdbc644
+----------------------
+
+The second clone ran on ten routing threads from 14:39. Synthesis to
+placement took 22 minutes and the clock tree 32. The route stage's
+detailed route took 3,573 s with no marker, and it ended with 74,871 cells.
+Repair round 1 then read -48.7 ps of setup (TNS -3,015.3 ps) and -111.2 ps of
+hold (TNS -30,928.4 ps) and estimated +5.1 and +5.0 ps after its repairs
+(347 s), with 8,791 nets touched. The stop ends it in round 1's detailed
+route. Its saved stages (to ``route.odb``) stay in the cache folder.
 
 Clock-pin move in the second patch round
 ----------------------------------------

@@ -83,9 +83,12 @@ Open:
   stops, millions in the repair rounds). Four such rounds follow the route
   stage, and they are most of the flow's time.
 - A fresh global route of the repaired netlist before detailed routing, to
-  end the detoured guides that the correlation report found, is written up
-  in runs/third-pass.rst and has not been run. Detoured clock nets also
-  leave leaf buffers with 110 to 150 ps of delay behind a slow input.
+  end the detoured guides that the correlation report found (runs/third-pass.rst),
+  was tried once on repair round 1's netlist and was still removing overflow
+  after 55 of 100 extra iterations and two hours (runs/clean-run.rst). The
+  repaired netlist is crowded by its hold buffers, so cutting their number
+  comes first. Detoured clock nets also leave leaf buffers with 110 to 150 ps
+  of delay behind a slow input.
 - The routed cell count is 77% above the specification's estimate.
 - Mutant survivors with no port-visible effect or out of a short bench's
   reach: a bank clock enable stuck on (power only), bit 16 of the busy
