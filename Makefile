@@ -119,10 +119,11 @@ chain-check:
 power-check:
 	scripts/power_check.sh $(POWER_DESIGN) $(CHECKS)/power
 
-# Hold buffers by endpoint class and clock branches, and clock insertion by tree level, on a routed database
+# Hold buffers by endpoint class and clock branches, clock insertion by tree level, and clock-net wire delay
+# against its estimate, on a routed database
 REPORT_DESIGN ?= $(BUILD)/final.odb
 REPORT_SPEF ?= $(BUILD)/final.spef
-.PHONY: hold-report clock-levels correlation
+.PHONY: hold-report clock-levels clock-wires correlation
 
 hold-report:
 	mkdir -p $(CHECKS)
@@ -134,6 +135,11 @@ clock-levels:
 	mkdir -p $(CHECKS)
 	CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) CHECK_CORNER=slow \
 	    openroad -exit -no_init -no_splash scripts/clock_levels.tcl > $(CHECKS)/clock_levels.log 2>&1
+
+clock-wires:
+	mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) CHECK_CORNER=fast \
+	    openroad -exit -no_init -no_splash scripts/clock_wires.tcl > $(CHECKS)/clock_wires.log 2>&1
 
 correlation:
 	mkdir -p $(CHECKS)

@@ -139,8 +139,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_iterations 1000
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 10
 detailed_placement
 tee -variable final_route_log [list global_route -end_incremental \
     -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
@@ -148,12 +146,81 @@ tee -variable final_route_log [list global_route -end_incremental \
 # Setup repair with global-route parasitics
 # Routed clock nets that cross the banks detour around them, so setup reads about 120 ps worse here than with
 # placement parasitics. Setup repair with the router in the loop takes about five minutes, while hold repair
-# so did not end, and hold is left to the routed database.
+# so did not end.
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 repair_timing -setup -setup_margin 0 -repair_tns 50 -max_iterations 300
 global_route -start_incremental
+detailed_placement
+tee -variable final_route_log [list global_route -end_incremental \
+    -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
+
+# Hold repair against the routed clock
+# Clock nets that cross a macro column detour round it, so their wires run two to three times their pins' span
+# and the registers behind them are clocked up to 120 ps later than placement parasitics say. Hold read -1.4 ps
+# with placement parasitics and -111.2 ps extracted on one routed block. Global-route parasitics see the detours
+# (-100.7 ps) but make hold repair reroute every net it touches. Hold is therefore repaired with the clock nets'
+# global-route parasitics and placement parasitics on every other net, joined in one SPEF file for each corner.
+# The estimates write one file per corner, named after it.
+estimate_parasitics -global_routing -spef_file [file join $build_dir route_global.spef]
+estimate_parasitics -placement -spef_file [file join $build_dir route_placement.spef]
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_nets [$net getName] 1
+    }
+}
+foreach corner $loaded_corners {
+    set global_nets {}
+    set net_name ""
+    set source [open [file join $build_dir route_global_$corner.spef]]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*D_NET (\S+)} $line -> net_name]} {
+            set net_name [expr {[dict exists $clock_nets [string map {\\ {}} $net_name]] ? $net_name : ""}]
+        }
+        if {$net_name ne ""} {
+            dict lappend global_nets $net_name $line
+            if {$line eq "*END"} {
+                set net_name ""
+            }
+        }
+    }
+    close $source
+
+    set hold_spef [file join $build_dir route_hold_$corner.spef]
+    set source [open [file join $build_dir route_placement_$corner.spef]]
+    set joined [open $hold_spef w]
+    set skip 0
+    set replaced 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*D_NET (\S+)} $line -> net_name] && [dict exists $global_nets $net_name]} {
+            puts $joined [join [dict get $global_nets $net_name] \n]
+            incr replaced
+            set skip 1
+        }
+        if {!$skip} {
+            puts $joined $line
+        }
+        if {$skip && $line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $source
+    close $joined
+    if {$replaced != [dict size $global_nets] || $replaced < [dict size $clock_nets] / 2} {
+        error "route: [dict size $clock_nets] clock nets, [dict size $global_nets] in the global-route SPEF, $replaced joined"
+    }
+    puts "route: hold parasitics at $corner with $replaced clock nets from global route"
+    read_spef -corner $corner $hold_spef
+}
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+global_route -start_incremental
+repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 detailed_placement
 tee -variable final_route_log [list global_route -end_incremental \
     -congestion_report_file [file join $build_dir grt_congestion_repair.rpt]]
