@@ -360,9 +360,14 @@ Routing and repair
 
 Global routing runs with fixed layer adjustments and must leave no
 overflow. The port registers are brought together again, and slew,
-capacitance, setup and hold are repaired, with placement parasitics under an
+capacitance and setup are repaired, with placement parasitics under an
 incremental route; setup is then repaired once more with global-route
-parasitics. Detailed routing follows.
+parasitics. Hold is repaired last, with the global-route parasitics read
+back as SPEF and placement parasitics for the nets that the repair changes,
+so that it sees the routed clock without rerouting at every step. Clock nets that
+cross a macro column go round it, since M6 is the only horizontal layer over
+the column and the buses fill it, and the registers behind them are clocked
+up to 120 ps later than placement parasitics say. Detailed routing follows.
 
 The routed block is then repaired in two rounds. Each round extracts the
 block, starts an incremental global route, balances the port registers,

@@ -160,60 +160,17 @@ tee -variable final_route_log [list global_route -end_incremental \
 # Clock nets that cross a macro column detour round it, so their wires run two to three times their pins' span
 # and the registers behind them are clocked up to 120 ps later than placement parasitics say. Hold read -1.4 ps
 # with placement parasitics and -111.2 ps extracted on one routed block. Global-route parasitics see the detours
-# (-100.7 ps) but make hold repair reroute every net it touches. Hold is therefore repaired with the clock nets'
-# global-route parasitics and placement parasitics on every other net, joined in one SPEF file for each corner.
-# The estimates write one file per corner, named after it.
+# (-100.7 ps), but with them as the source the repair reroutes every net it touches. So the global-route
+# parasitics are written out and read back as SPEF, with placement parasitics as the source for the nets that
+# the repair changes. With placement parasitics on the data nets as well, the repair could not see their own
+# detours and left setup at -118.9 ps at global route, against -0.5 ps without it.
+# The estimate writes one file per corner, named after it.
 estimate_parasitics -global_routing -spef_file [file join $build_dir route_global.spef]
-estimate_parasitics -placement -spef_file [file join $build_dir route_placement.spef]
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        dict set clock_nets [$net getName] 1
-    }
-}
+estimate_parasitics -placement
 foreach corner $loaded_corners {
-    set global_nets {}
-    set net_name ""
-    set source [open [file join $build_dir route_global_$corner.spef]]
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*D_NET (\S+)} $line -> net_name]} {
-            set net_name [expr {[dict exists $clock_nets [string map {\\ {}} $net_name]] ? $net_name : ""}]
-        }
-        if {$net_name ne ""} {
-            dict lappend global_nets $net_name $line
-            if {$line eq "*END"} {
-                set net_name ""
-            }
-        }
-    }
-    close $source
-
-    set hold_spef [file join $build_dir route_hold_$corner.spef]
-    set source [open [file join $build_dir route_placement_$corner.spef]]
-    set joined [open $hold_spef w]
-    set skip 0
-    set replaced 0
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*D_NET (\S+)} $line -> net_name] && [dict exists $global_nets $net_name]} {
-            puts $joined [join [dict get $global_nets $net_name] \n]
-            incr replaced
-            set skip 1
-        }
-        if {!$skip} {
-            puts $joined $line
-        }
-        if {$skip && $line eq "*END"} {
-            set skip 0
-        }
-    }
-    close $source
-    close $joined
-    if {$replaced != [dict size $global_nets] || $replaced < [dict size $clock_nets] / 2} {
-        error "route: [dict size $clock_nets] clock nets, [dict size $global_nets] in the global-route SPEF, $replaced joined"
-    }
-    puts "route: hold parasitics at $corner with $replaced clock nets from global route"
-    read_spef -corner $corner $hold_spef
+    read_spef -corner $corner [file join $build_dir route_global_$corner.spef]
 }
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
