@@ -94,14 +94,27 @@ one after the other otherwise. This machine has 47 GB and no swap as it
 comes. With a 48 GB swap file added by hand the two would run side by
 side. Neither order has been timed in this session.
 
+Resumed from the route stage
+----------------------------
+
+The cache folder survived into the next session, and the fdbc644 clone went
+on from its route stage. Repair round 1 repeated its figures exactly, and
+its redraw stood at 10,119 markers in its fifth iteration after 80 minutes,
+so it was stopped. The hold misses behind its 4,668 hold buffers were
+traced to clock nets that detour round the macro columns, and the route
+stage now repairs hold on global-route parasitics (runs/routed-clock-hold.rst).
+The clone pulled that change (3803168) and rebuilt from the route stage,
+with synthesis, floorplan, placement and the clock tree kept, since their
+inputs did not change. Routing ran on fourteen threads on cores 1 to 14
+(``make signoff RELEASE=1 ROUTE_THREADS=14 ROUTE_CPUS=1-14``).
+
 Still open
 ----------
 
-- The new clean run (a clone of fdbc644, started at 14:39) cannot finish in
-  this session. On this machine each routed round is 40 minutes to more than
-  two hours, and the flow from synthesis to both sign-offs is at least eight
-  hours, longer than a working session.
+- No clean run has reached both sign-offs. On this machine each routed
+  round is 40 minutes to more than two hours, and the flow from synthesis to
+  both sign-offs is at least eight hours, longer than a working session.
 - The redraw inside the guides of the incremental global route is the
-  flow's weak step: it did not converge on this session's database. A fresh
-  global route before each redraw, and fewer routed rounds, have not been
-  run through to timing.
+  flow's weak step: it did not converge on a repair round that touched about
+  9,000 nets. Moving the hold repair ahead of detailed routing cuts what the
+  rounds touch; fewer routed rounds have not been tried.

@@ -236,7 +236,18 @@ parasitics. Cells exclude taps and end caps.
      - 34,169 (router, round 1, stopped)
      - 75,059 at the route stage
      - not reported
+   * - clean clone of fdbc644, resumed from its route stage
+     - fdbc644 (611e6ec)
+     - repair round 1, detailed route stopped in its fifth iteration
+     - -48.7 at the route stage's extraction
+     - -3,015.3
+     - -111.2, worst of SS and FF (route stage)
+     - 0
+     - 10,119 (router, round 1, stopped)
+     - 74,871 at the route stage
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
-``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``, ``clean-run.rst``.
+``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``, ``clean-run.rst``,
+``routed-clock-hold.rst``.

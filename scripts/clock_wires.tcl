@@ -125,7 +125,7 @@ set growths [lsort -real [lmap estimate $estimated_skews extract $extracted_skew
     expr {$estimate eq "" || $extract eq "" ? [continue] : $extract - $estimate}}]]
 if {[llength $growths]} {
     set count [llength $growths]
-    puts [format "clock-wires: %d failing register-to-register hold paths, capture clock lead over launch grew by %.1f ps at the median and %.1f ps at the 90th percentile, by more than 20 ps on %d" \
+    puts [format "clock-wires: %d failing register-to-register hold paths, capture less launch clock arrival grew by %.1f ps at the median and %.1f ps at the 90th percentile, by more than 20 ps on %d" \
         $count [lindex $growths [expr {$count / 2}]] [lindex $growths [expr {$count * 9 / 10}]] [llength [lmap growth $growths {expr {$growth > 20 ? 1 : [continue]}}]]]
 }
 

@@ -29,10 +29,12 @@ Both revisions give SIGNOFF PASS on the databases of the fifth pass
 tsu_800` at commits 47d2379 and 123c650, which change only the record, the
 pending list and the order of the sign-offs in `make signoff`. Every own
 check passes. Since 1e06367 the slow clock pins move in the second patch
-round instead of a routed stage of their own, and no database of that flow
-has been signed off. This is not yet the release: no `make signoff` from a
-clean checkout has finished (runs/clean-run.rst), so release 1.0 is not
-named.
+round instead of a routed stage of their own, and since 3803168 the route
+stage repairs hold on global-route parasitics, which see the clock nets that
+detour round the macro columns (runs/routed-clock-hold.rst). No database of
+that flow has been signed off. This is not yet the release: no `make
+signoff` from a clean checkout has finished (runs/clean-run.rst), so
+release 1.0 is not named.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
 | --- | --- | --- | --- |
@@ -74,9 +76,12 @@ Open:
   (runs/clean-run.rst).
 - Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
   revision, which therefore swaps Vt only. The hold-buffer count (about
-  13,500) comes from the clock tree's depth and the bank branches arriving
-  about 65 ps after the intake branch; the tree has not been rebuilt to cut
-  them.
+  13,500) comes from the clock tree's depth, the bank branches arriving
+  about 65 ps after the intake branch, and the clock nets that cross a macro
+  column: M6, the only horizontal layer over a column, is full of bus wires,
+  so 63 such nets detour round it and the worst adds 100 ps of wire delay
+  (`make clock-wires`). The tree has not been rebuilt to keep its nets on
+  one side of a column.
 - Each routed round draws every wire again, 40 to 60 minutes or more,
   since keeping the untouched wires left the router with markers it could
   not clear (252 in the patch, 9 in the clock stage after two DRT-1231
@@ -121,7 +126,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
 | `make eco-limits eco-limits-bad` | the revision's cells changed and moved, frozen cells and SLVT share against the base, and the same check failing on a revision with a moved macro, a resized flop and 4% of cells swapped |
-| `make hold-report clock-levels correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, and setup under placement, global-route and extracted parasitics, on a routed database |
+| `make hold-report clock-levels clock-wires correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, clock-net wire delay against its placement estimate with the nets that cross a macro column, and setup under placement, global-route and extracted parasitics, on a routed database |
 | `make handoff` | one folder for each revision under `build/handoff` with GDS, LEF, Liberty, netlist, SPEF, SDCs, pin order, sign-off's IR and power reports and the run records |
 | `make signoff` | rebuilds both revisions up to GDS with their views, runs `signoff run` on `signoff/tsu.toml` and on `signoff/tsu_800.toml` (side by side where memory and swap reach 64 GB, else one after the other) with the own checks beside each (`scripts/signoff.sh`), and builds the hand-off folders; `RELEASE=1` adds the release bars |
 | `make checks` | the own checks: scan shift, four-state reset of the RTL and the netlist, the RTL assertions, SLVT share, utilization, chain balance, idle power and clock insertion |
