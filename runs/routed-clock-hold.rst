@@ -168,3 +168,39 @@ Repair round 1 then read the extraction:
      - 1,906
 
 Both rounds estimated +5.0 ps of setup and hold after their repairs.
+
+Repair round 1 drew its 78,723 nets again inside the kept guides with
+26,643 markers after the first iteration, 3,258 after the third and none at
+the end (2,360 s), where the fdbc644 round had stood at 10,119 after 80
+minutes. Its extraction then missed its own estimate by far in hold::
+
+    post_route_1: after repair
+    worst slack max -26.2
+    tns max -701.0
+    worst slack min -122.8
+    tns min -22028.1
+
+The worst hold path ends at the port register
+``operand_stage.array_c_data[494]_reg``, whose clock pin the round's port
+balancing had moved up from its leaf net to the tree net
+``clknet_2_3_0__055799_``. The round timed that new clock wire with a
+placement estimate, and extracted it takes 156.8 ps at FF::
+
+    16.4  217.3 ^ clkbuf_0__055799_/Y (BUFx12_ASAP7_75t_L)
+    95.4  312.7 ^ clkbuf_2_3_0__055799_/Y (BUFx12_ASAP7_75t_L)
+   156.8  469.5 ^ operand_stage.array_c_data[494]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+Repair round 2 read the same figures, and its port balancing ended with
+port registers from 476.4 to 649.3 ps against a mean of 510.5 ps at SS and
+286 registers late, outside the 64.5 ps window::
+
+    port_clock_post2: round 3, port registers 476.4 to 649.3 ps, mean 510.5, all registers 499.2, 0 leaf nets early, 286 registers late
+
+So the hold repair at the route stage does what it was meant to, and the
+next fault is in the routed rounds: a clock pin moved to another tree net
+gets a wire that no estimate of the round sees, the same kind of error as
+the detours above. The moves in the routed rounds must stay on nets whose
+wire is already drawn near the register (as the clock-pin move of the
+second patch round does, within 10 ps of the pin's arrival), or be timed
+with the new wire routed. That change has not been made, and round 2 was
+still running when this record was written.

@@ -246,6 +246,16 @@ parasitics. Cells exclude taps and end caps.
      - 10,119 (router, round 1, stopped)
      - 74,871 at the route stage
      - not reported
+   * - clean clone, route stage rebuilt at 3803168 (hold on global-route parasitics), fourteen routing threads
+     - 3803168
+     - repair round 1 routed; round 2 running
+     - -26.2 after round 1 (route stage extracted: -114.1)
+     - -701.0
+     - -122.8 after round 1 (route stage extracted: -31.6)
+     - 0
+     - 0 (router, route stage and round 1)
+     - 79,782 after round 1
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,

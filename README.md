@@ -70,10 +70,15 @@ Open:
 - Release 1.0: one `make signoff` from a clean checkout of both revisions.
   On this machine the flow takes at least eight hours from synthesis to both
   sign-offs, longer than a working session. The clean run of 47d2379 lost
-  its cache folder between sessions, a run on fourteen routing threads was
-  stopped when repair round 1's redraw stood at 34,169 markers after 105
-  minutes, and a clean run of fdbc644 on ten threads was started
-  (runs/clean-run.rst).
+  its cache folder between sessions, and repair round 1 of the clean runs of
+  ddce018 and fdbc644 did not converge in its redraw (34,169 and 10,119
+  markers after 105 and 80 minutes). With hold repaired at the route stage
+  (3803168), the fdbc644 clone rebuilt from its route stage, routed clean,
+  and repair round 1 touched 1,906 nets and routed clean in 2,360 s, but its
+  port balancing moved register clock pins onto tree nets whose new wires
+  came out up to 157 ps slow, so hold read -122.8 ps after the round and the
+  port registers spread over 173 ps in round 2 (runs/routed-clock-hold.rst).
+  The moves in the routed rounds are the next change.
 - Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
   revision, which therefore swaps Vt only. The hold-buffer count (about
   13,500) comes from the clock tree's depth, the bank branches arriving
