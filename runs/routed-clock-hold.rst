@@ -202,5 +202,13 @@ gets a wire that no estimate of the round sees, the same kind of error as
 the detours above. The moves in the routed rounds must stay on nets whose
 wire is already drawn near the register (as the clock-pin move of the
 second patch round does, within 10 ps of the pin's arrival), or be timed
-with the new wire routed. That change has not been made, and round 2 was
-still running when this record was written.
+with the new wire routed. That change has not been made. Round 2, repairing
+these misses with its 15 ps margin, inserted 7,464 hold buffers for 3,628
+endpoints and touched 13,343 nets, more than the fdbc644 round 1 whose
+redraw did not converge; its redraw was still running when this record was
+written::
+
+    [INFO RSZ-0046] Found 3628 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7464 hold buffers.
+    post_route_2: repairs took 558 s
+    post_route_2: 13343 nets touched
