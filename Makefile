@@ -191,14 +191,15 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(FLOW)/session.tcl $(FLOW)/route.tcl $(FLO
 # Repair with extracted parasitics, and routing again inside the kept guides, in two rounds, then two rounds
 # of a patch of the few nets left over the slew limits or short of hold, routed the same way, the second of
 # which also moves slow register clock pins to a nearer leaf net, and the last misses by Vt swap alone
-$(BUILD)/post_route_1.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/report_clock.tcl
+$(BUILD)/post_route_1.odb: $(BUILD)/route.odb $(FLOW)/session.tcl $(FLOW)/post_route.tcl $(FLOW)/clock_leaves.tcl \
+    $(FLOW)/report_clock.tcl
 	TSU_REPAIR_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_1.log $(FLOW)/post_route.tcl
 
 $(BUILD)/post_route_2.odb: $(BUILD)/post_route_1.odb
 	TSU_REPAIR_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_2.log $(FLOW)/post_route.tcl
 
 $(BUILD)/post_route_patch_1.odb: $(BUILD)/post_route_2.odb $(FLOW)/post_route_shift.tcl $(FLOW)/post_route_patch.tcl \
-    $(FLOW)/clock_pins.tcl
+    $(FLOW)/clock_pins.tcl $(FLOW)/clock_leaves.tcl
 	TSU_PATCH_ROUND=1 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_1.log $(FLOW)/post_route_shift.tcl
 	TSU_PATCH_ROUND=1 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_1.log $(FLOW)/post_route_patch.tcl
 

@@ -5,45 +5,8 @@
 set parasitics_update {}
 sync_arrivals
 
-# Clock gate above a clock net, through the tree's buffers
-proc gate_above {net} {
-    while {[set driver [net_driver $net]] ne "NULL"} {
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} {
-            break
-        }
-    }
-    return ""
-}
-proc register_clock_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
-
-# Leaf nets by gate
-# A leaf net is a clock net that a buffer drives into registers. Its arrival is the mean over its registers.
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq "NULL"
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set pins [register_clock_pins $net]
-    if {![llength $pins]} {
-        continue
-    }
-    set gate [gate_above $net]
-    dict lappend leaves $gate [list $net [iterm_xy $driver] [mean [lmap pin $pins {late_arrival $pin}]]]
-}
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set leaves [leaf_nets]
 
 # Moves
 # A slow pin joins the nearest leaf net of its own gate whose arrival at SS lies within 10 ps of the pin's, so
@@ -61,7 +24,7 @@ foreach pin [slow_clock_pins typical 57.0] {
     set best_distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$gate ne "" && [dict exists $leaves $gate]} {
         foreach leaf [dict get $leaves $gate] {
-            lassign $leaf leaf_net leaf_xy leaf_arrival
+            lassign $leaf leaf_net leaf_xy places leaf_arrival
             set distance [expr {abs($x - [lindex $leaf_xy 0]) + abs($y - [lindex $leaf_xy 1])}]
             if {$leaf_net ne $net && $distance < $best_distance && abs($leaf_arrival - $arrival) <= 10.0} {
                 set best $leaf
@@ -73,7 +36,7 @@ foreach pin [slow_clock_pins typical 57.0] {
         puts "$name: [get_full_name $pin] on [$net getName] has no nearer leaf net of $gate"
         continue
     }
-    lassign $best leaf_net leaf_xy leaf_arrival
+    lassign $best leaf_net leaf_xy places leaf_arrival
     $iterm disconnect
     $iterm connect $leaf_net
     puts [format "%s: %s from %s to %s, %.1f um from its driver, arrival %.1f ps against %.1f ps" \

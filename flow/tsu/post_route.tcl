@@ -1,5 +1,6 @@
 # Repair of the routed tsu with extracted parasitics, and routing of what changed, one round a session
 source [file join [file dirname [info script]] session.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # Rounds
 # The repairs see the nets that they add without wires, and the first round came out 37 ps short of its own
@@ -32,7 +33,7 @@ set repair_start [clock seconds]
 
 # Port registers
 set parasitics_update {}
-balance_port_registers port_clock_post$round 3
+balance_routed_port_registers port_clock_post$round 3
 
 # Slew and capacitance, then setup, then hold
 # Scan enable is released for electrical repair only, as at global route. Hold buffers stay in LVT and RVT.
