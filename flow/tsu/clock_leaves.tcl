@@ -52,6 +52,8 @@ proc leaf_nets {} {
 # register pins lie within 10 um of it and whose arrival lies inside the window, so that the new wire is short
 # and its arrival that of registers already drawn. A leaf net takes at most four such registers a round.
 # Early registers move behind a delay buffer of their own, as on the placed block.
+# The register pins and arrivals are read before the edits of a round, and the new nets have no wires until the
+# round's routing, so each round works from the figures of the one before.
 proc balance_routed_port_registers {prefix rounds} {
     global vt_primary
     set pins [port_clock_pins clk]
@@ -60,6 +62,7 @@ proc balance_routed_port_registers {prefix rounds} {
     set window 25.0
     set reach 10.0
     set joins_per_leaf 4
+    set crowded_registers 24
     for {set round 1} {$round <= $rounds} {incr round} {
         sync_arrivals
         set target [clock_pin_mean clk]
@@ -87,7 +90,7 @@ proc balance_routed_port_registers {prefix rounds} {
         set leaves [leaf_nets]
         set joined {}
         set emptied {}
-        set stayed 0
+        set stayed {}
         foreach entry $late {
             lassign $entry iterm time
             set net [$iterm getNet]
@@ -112,7 +115,7 @@ proc balance_routed_port_registers {prefix rounds} {
                 }
             }
             if {$best eq ""} {
-                incr stayed
+                lappend stayed $iterm
                 continue
             }
             lassign $best leaf_net leaf_xy places arrival
@@ -124,7 +127,49 @@ proc balance_routed_port_registers {prefix rounds} {
                 $prefix [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$leaf_net getName] \
                 $best_distance $arrival $time]
         }
-        puts "$prefix: round $round, [expr {[llength $late] - $stayed}] late registers moved to [dict size $joined] leaf nets, $stayed with no leaf net in reach"
+        puts "$prefix: round $round, [expr {[llength $late] - [llength $stayed]}] late registers moved to [dict size $joined] leaf nets, [llength $stayed] with no leaf net in reach"
+
+        # Late registers on a crowded net, behind a second driver
+        # A net of many registers is late at its far end through its own wire. Its registers beyond the median
+        # distance from the driver move to a copy of the driver beside it, on the same input net, so that each
+        # of the two nets carries half the load. On one such net of 102 registers, placement estimates put the
+        # latest register 24 ps earlier after the split.
+        set crowded {}
+        foreach iterm $stayed {
+            dict set crowded [$iterm getNet] 1
+        }
+        set index 0
+        foreach net [dict keys $crowded] {
+            set driver [net_driver $net]
+            set registers [register_clock_pins $net]
+            if {[llength $registers] <= $crowded_registers || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [iterm_xy $driver] driver_x driver_y
+            set order {}
+            foreach pin $registers {
+                lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+                lappend order [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin]
+            }
+            set far [lrange [lsort -real -index 0 $order] [expr {[llength $order] / 2}] end]
+            set inst [$driver getInst]
+            set name ${prefix}_${round}_split_[incr index]
+            set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
+            set copy_net [odb::dbNet_create [ord::get_db_block] $name]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [[$inst findITerm A] getNet]
+            [$copy findITerm Y] connect $copy_net
+            lassign [$inst getLocation] x y
+            $copy setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+            $copy setPlacementStatus PLACED
+            foreach entry $far {
+                set iterm [sta::sta_to_db_pin [lindex $entry 1]]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            puts [format "%s: %s split, %d of its %d registers, %.1f to %.1f um from the driver, moved to %s" \
+                $prefix [$net getName] [llength $far] [llength $registers] [lindex $far 0 0] [lindex $far end 0] $name]
+        }
 
         # A leaf buffer left with no load goes, with its net
         foreach leaf [dict keys $emptied] {
@@ -137,16 +182,26 @@ proc balance_routed_port_registers {prefix rounds} {
         }
 
         # Early registers, behind delay buffers
+        # The registers of one leaf net can stand on both sides of a macro column, and a delay buffer of the
+        # route stage took six of them spread over 37 um across one. Here they are grouped in bands 20 um wide
+        # first, and by height within a band.
         set index 0
         foreach net [array names early] {
-            set group_pins [lsort -command compare_pin_y $early($net)]
-            set groups [expr {int(ceil([llength $group_pins] / double($delay_buffer_loads)))}]
-            set size [expr {int(ceil([llength $group_pins] / double($groups)))}]
-            for {set first 0} {$first < [llength $group_pins]} {incr first $size} {
-                set loads [lrange $group_pins $first [expr {$first + $size - 1}]]
-                set name ${prefix}_${round}_[incr index]
-                insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
-                    -location [pin_centroid $loads] -buffer_name $name -net_name $name
+            set bands {}
+            foreach pin $early($net) {
+                lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+                dict lappend bands [expr {int($x / 20.0)}] $pin
+            }
+            foreach band [dict keys $bands] {
+                set group_pins [lsort -command compare_pin_y [dict get $bands $band]]
+                set groups [expr {int(ceil([llength $group_pins] / double($delay_buffer_loads)))}]
+                set size [expr {int(ceil([llength $group_pins] / double($groups)))}]
+                for {set first 0} {$first < [llength $group_pins]} {incr first $size} {
+                    set loads [lrange $group_pins $first [expr {$first + $size - 1}]]
+                    set name ${prefix}_${round}_[incr index]
+                    insert_buffer -buffer_cell $delay_buffer -net [sta::find_net [$net getName]] -load_pins $loads \
+                        -location [pin_centroid $loads] -buffer_name $name -net_name $name
+                }
             }
         }
     }
