@@ -119,11 +119,11 @@ chain-check:
 power-check:
 	scripts/power_check.sh $(POWER_DESIGN) $(CHECKS)/power
 
-# Hold buffers by endpoint class and clock branches, clock insertion by tree level, and clock-net wire delay
-# against its estimate, on a routed database
+# Hold buffers by endpoint class and clock branches, clock insertion by tree level, clock-net wire delay against
+# its estimate, and port-register clock arrivals by clock net, on a routed database
 REPORT_DESIGN ?= $(BUILD)/final.odb
 REPORT_SPEF ?= $(BUILD)/final.spef
-.PHONY: hold-report clock-levels clock-wires correlation
+.PHONY: hold-report clock-levels clock-wires port-clock-nets correlation
 
 hold-report:
 	mkdir -p $(CHECKS)
@@ -140,6 +140,11 @@ clock-wires:
 	mkdir -p $(CHECKS)
 	CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) CHECK_CORNER=fast \
 	    openroad -exit -no_init -no_splash scripts/clock_wires.tcl > $(CHECKS)/clock_wires.log 2>&1
+
+port-clock-nets:
+	mkdir -p $(CHECKS)
+	CHECK_DESIGN=$(REPORT_DESIGN) CHECK_SPEF=$(REPORT_SPEF) CHECK_CORNER=slow \
+	    openroad -exit -no_init -no_splash scripts/port_clock_nets.tcl > $(CHECKS)/port_clock_nets.log 2>&1
 
 correlation:
 	mkdir -p $(CHECKS)
