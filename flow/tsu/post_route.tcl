@@ -31,9 +31,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > [file joi
 set before [cell_states]
 set repair_start [clock seconds]
 
-# Port registers
+# Port registers, one round of edits and the figures after it
+# The nets that the edits make have no wires until the round's routing, so a second round of edits would move
+# registers onto split nets that look early only for want of wire.
 set parasitics_update {}
-balance_routed_port_registers port_clock_post$round 3
+balance_routed_port_registers port_clock_post$round 2
 
 # Slew and capacitance, then setup, then hold
 # Scan enable is released for electrical repair only, as at global route. Hold buffers stay in LVT and RVT.
