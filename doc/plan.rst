@@ -266,9 +266,21 @@ behind a ``BUFx4`` placed among them, at most six to a buffer, and one that
 arrives late moves up to the input of its leaf buffer, unless that input is
 itself early, in repeated rounds. A leaf buffer left with no load is
 removed. Routed clock wires do not run as the tree's
-estimate had them, so the same rounds run twice more: at global routing with
-global-route parasitics, and on the routed database with extracted
-parasitics, ahead of the final repairs.
+estimate had them, so the same rounds run again at global routing with
+global-route parasitics.
+
+On the routed database the balancing works differently, because a new wire
+there has no parasitics until the round is routed again, and a register
+moved up onto a tree net came out 157 ps later than its estimate. A late
+register joins only a leaf net of its own gate that has a register within
+10 um and an arrival within 20 ps of the mean, at most four to a net. Where
+none is in reach and the register's net drives more than 24 registers, the
+net's registers beyond the median distance from its driver move to a copy
+of the driver placed beside it. Early registers go behind delay buffers grouped
+by the gap between macro columns that they stand in, so that no buffer takes
+registers on both sides of a column. A leaf buffer whose registers have all
+moved away, and which drives only a dummy load of the tree builder, is
+removed with that load. Each repair round makes one such set of edits, ahead of its repairs.
 
 Scan shift drives ``clk`` and ``pmc_clk`` from one tester clock, so the
 paths between the two domains are timed in shift mode. The ``pmc_clk`` tree

@@ -45,6 +45,29 @@ proc leaf_nets {} {
     return $leaves
 }
 
+# Gap between macro columns that an x lies in, counted from the west edge
+proc column_gap {x} {
+    global macro_centers
+    if {![info exists macro_centers]} {
+        set macro_centers {}
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend macro_centers [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+        }
+        set macro_centers [lsort -real -unique $macro_centers]
+    }
+    set gap 0
+    foreach center $macro_centers {
+        if {$x > $center} {
+            incr gap
+        }
+    }
+    return $gap
+}
+
 # Port registers to one depth on a routed block
 # The placed block's balancing moves a late register up to its leaf buffer's input, a tree net. On the routed
 # block that new wire joins a net that spans tens of microns, and after the redraw one such register came out
@@ -171,7 +194,24 @@ proc balance_routed_port_registers {prefix rounds} {
                 $prefix [$net getName] [llength $far] [llength $registers] [lindex $far 0 0] [lindex $far end 0] $name]
         }
 
-        # A leaf buffer left with no load goes, with its net
+        # A leaf buffer left with no load, or with only a dummy load of the tree builder, goes with its net
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ne "CLOCK" || [set driver [net_driver $net]] eq "NULL"
+                || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $driver} {
+                    set load [$iterm getInst]
+                }
+            }
+            set output [$load findITerm Y]
+            if {$output ne "NULL" && [$output getNet] eq "NULL" && [string match BUF* [[$load getMaster] getName]]} {
+                puts "$prefix: [[$driver getInst] getName] drives only the dummy load [$load getName], both removed"
+                dict set emptied [$driver getInst] 1
+                odb::dbInst_destroy $load
+            }
+        }
         foreach leaf [dict keys $emptied] {
             set net [[$leaf findITerm Y] getNet]
             if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
@@ -183,14 +223,14 @@ proc balance_routed_port_registers {prefix rounds} {
 
         # Early registers, behind delay buffers
         # The registers of one leaf net can stand on both sides of a macro column, and a delay buffer of the
-        # route stage took six of them spread over 37 um across one. Here they are grouped in bands 20 um wide
-        # first, and by height within a band.
+        # route stage took six of them spread over 37 um across one. Here they are grouped by the gap between
+        # macro columns that they stand in first, and by height within a gap.
         set index 0
         foreach net [array names early] {
             set bands {}
             foreach pin $early($net) {
                 lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
-                dict lappend bands [expr {int($x / 20.0)}] $pin
+                dict lappend bands [column_gap $x] $pin
             }
             foreach band [dict keys $bands] {
                 set group_pins [lsort -command compare_pin_y [dict get $bands $band]]
