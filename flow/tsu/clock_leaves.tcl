@@ -177,8 +177,9 @@ proc balance_routed_port_registers {prefix rounds} {
             set far [lrange [lsort -real -index 0 $order] [expr {[llength $order] / 2}] end]
             set inst [$driver getInst]
             set name ${prefix}_${round}_split_[incr index]
+            # A net named as a cell makes the SPEF reader take the net's nodes for that cell's pins (STA-1652).
             set copy [odb::dbInst_create [ord::get_db_block] [$inst getMaster] $name]
-            set copy_net [odb::dbNet_create [ord::get_db_block] $name]
+            set copy_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
             $copy_net setSigType CLOCK
             [$copy findITerm A] connect [[$inst findITerm A] getNet]
             [$copy findITerm Y] connect $copy_net
