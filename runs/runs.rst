@@ -256,8 +256,18 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, route stage and round 1)
      - 79,782 after round 1
      - not reported
+   * - the same clone, repair round 1 again with the routed balancing (leaf nets, splits)
+     - c9b10b1
+     - repair round 1 routed; its split nets lost parasitics in SPEF (STA-1652), so it runs again
+     - -31.9 after round 1
+     - -1,293.4
+     - -38.9 after round 1
+     - 0
+     - 0 (router, round 1)
+     - 79,917 after round 1
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
 ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``, ``clean-run.rst``,
-``routed-clock-hold.rst``.
+``routed-clock-hold.rst``, ``routed-port-balancing.rst``.

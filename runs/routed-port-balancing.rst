@@ -1,0 +1,140 @@
+Port registers on the routed block
+==================================
+
+Repair round 1 at 3803168 moved late port registers up onto tree nets and
+left hold at -122.8 ps after its redraw (routed-clock-hold.rst). This
+record finds why the port registers are late on the routed block, changes
+the routed rounds' balancing, and follows the clean clone of 3803168 from
+its kept route stage.
+
+Where the late port registers are
+---------------------------------
+
+``make port-clock-nets`` (``scripts/port_clock_nets.tcl``) lists the clock
+nets of the port registers with their arrivals at SS, latest first. On the
+route stage's database at 3803168 with its extraction, 50 port registers lie
+outside sign-off's window of 64.5 ps around the mean of every register, all
+on one net of the operand gate ``_102552_``, which clocks
+``array_c_data``::
+
+    port-clock-nets: 2764 port registers 455.4 to 590.6 ps at slow, mean of every register 501.1 ps, window 64.5 ps, 50 outside
+    port-clock-nets: net                                gate                       driver                 out ps  regs ports    first     last   dx um   dy um
+    port-clock-nets: clknet_3_7__leaf__055799_          _102552_                   BUFx12_ASAP7_75t_L      527.0   102   102    528.6    590.6    12.8    38.6
+    port-clock-nets: port_clock_route_2_1816324         _102519_                   BUFx4_ASAP7_75t_L       549.4     6     6    550.8    554.4    37.2    18.1
+    port-clock-nets: clknet_3_6__leaf__055799_          _102552_                   BUFx12_ASAP7_75t_L      529.5    76    76    534.4    553.5    12.8    21.3
+    port-clock-nets: clknet_3_4__leaf__055799_          _102552_                   BUFx12_ASAP7_75t_L      517.4    51    51    527.3    551.3    39.4    19.7
+    port-clock-nets: clknet_3_5__leaf__055799_          _102552_                   BUFx12_ASAP7_75t_L      521.8    66    66    532.8    548.9    11.1    43.5
+
+The same database with the route stage's global-route parasitics puts every
+port register inside the window::
+
+    port-clock-nets: 2764 port registers 460.0 to 544.9 ps at slow, mean of every register 488.1 ps, window 64.5 ps, 0 outside
+    port-clock-nets: clknet_3_7__leaf__055799_          _102552_                   BUFx12_ASAP7_75t_L      488.0   102   102    491.5    544.9    12.8    38.6
+
+Two things add up on these nets. The gate stands at (101.4, 80.3) um, west
+of the east macro column (x = 104.1 to 112.4 um), and a third of the
+``array_c_data`` registers stand west of it too, so the gate's first tree
+net crosses the column; extracted, its drivers at level 2 switch 38 ps
+later than at global route (474.8 against 436.1 ps). And the level-3 nets
+are crowded: the balancing after the tree moved late registers up from
+their leaf buffers to these nets, which now drive 51 to 102 registers each,
+and the wire of the largest adds 63.6 ps from its driver to its farthest
+register. On the whole block 55 leaf buffers under the two operand gates
+were left driving only one of the tree builder's dummy loads
+(``clkload*``). They serve no register and load the crowded nets. The delay buffer ``port_clock_route_2_1816324`` shows a third fault:
+the route stage grouped early registers by height alone, and its six
+registers span 37.2 um across the same column.
+
+Change to the routed rounds
+---------------------------
+
+The routed rounds now balance with ``balance_routed_port_registers``
+(``flow/tsu/clock_leaves.tcl``) instead of the placed block's rounds:
+
+- A late register joins only a leaf net of its own gate that has a register
+  within 10 um of it and an arrival within 20 ps of the mean, at most four
+  to a net, so that its new wire is short and its arrival that of registers
+  already drawn.
+- A register that finds none, on a net of more than 24 registers, moves with
+  the far half of that net to a copy of the net's driver beside it, on the
+  same input net.
+- Early registers go behind delay buffers as before, grouped first by the
+  gap between macro columns that they stand in.
+- A leaf buffer that drives only a dummy load goes, with the load.
+- Each round makes one set of edits. With a second one, in the first trial,
+  34 registers moved onto the new split nets, which read early only because
+  they had no wires yet.
+
+On the route stage's database with placement estimates, splitting
+``clknet_3_7__leaf__055799_`` in two moved its latest register from 459.7
+to 435.8 ps. With extracted parasitics, the balancing of repair round 1
+reads::
+
+    port_clock_post1: round 1, port registers 455.4 to 590.6 ps, mean 509.3, all registers 501.1, 21 leaf nets early, 435 registers late
+    port_clock_post1: round 1, 32 late registers moved to 8 leaf nets, 403 with no leaf net in reach
+    port_clock_post1: clknet_3_4__leaf__055799_ split, 24 of its 47 registers, 32.2 to 44.0 um from the driver, moved to port_clock_post1_1_split_1
+    port_clock_post1: clknet_3_7__leaf__055799_ split, 51 of its 102 registers, 14.2 to 32.8 um from the driver, moved to port_clock_post1_1_split_2
+    port_clock_post1: clknet_3_5__leaf__055799_ split, 33 of its 66 registers, 14.6 to 26.1 um from the driver, moved to port_clock_post1_1_split_3
+    port_clock_post1: clknet_3_6__leaf__055799_ split, 38 of its 76 registers, 10.6 to 24.2 um from the driver, moved to port_clock_post1_1_split_4
+    port_clock_post1: round 2, port registers 478.0 to 554.4 ps, mean 506.9, all registers 500.6, 0 leaf nets early, 254 registers late
+
+The second line's figures are read with the split nets unrouted.
+
+Repair round 1 at c9b10b1
+-------------------------
+
+The clean clone of 3803168 kept its route stage, so ``make signoff
+RELEASE=1`` (14 routing threads on cores 1 to 14, set on the command line)
+went on from repair round 1. The balancing above also removed 26 leaf
+buffers that drove only a dummy load. The round then read::
+
+    [INFO RSZ-0046] Found 564 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 693 hold buffers.
+    post_route_1: repairs took 433 s
+    post_route_1: 2278 nets touched
+
+Its redraw went from 26,798 markers after the first iteration to 4,677,
+3,603, 150, 8 and none (2,716 s). After it::
+
+    post_route_1: after repair
+    worst slack max -31.9
+    tns max -1293.4
+    worst slack min -38.9
+    tns min -333.8
+    clock: clk slow late port registers           2764 registers, arrival  476.9 to  552.4 ps, mean  504.9, farthest from mean  47.5 ps
+    clock: clk slow late all registers           14199 registers, arrival   84.1 to  638.2 ps, mean  498.5, farthest from mean 414.4 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - repair round 1
+     - 3803168 (moves onto tree nets)
+     - c9b10b1 (leaf nets, splits)
+   * - hold endpoints, hold buffers inserted
+     - 443, 513
+     - 564, 693
+   * - nets touched
+     - 1,906
+     - 2,278
+   * - redraw
+     - 2,360 s
+     - 2,716 s
+   * - setup WNS / TNS after the round
+     - -26.2 / -701.0 ps
+     - -31.9 / -1,293.4 ps
+   * - hold WNS / TNS after the round
+     - -122.8 / -22,028.1 ps
+     - -38.9 / -333.8 ps
+   * - latest port register against the mean of every register, SS
+     - not reported
+     - +53.9 ps (552.4 against 498.5 ps)
+
+These figures are not final, because repair round 2's reading of the same
+extraction printed over a thousand warnings of this kind::
+
+    [WARNING STA-1652] /var/cache/tsu-release/clone/build/tsu/post_route_2_before.spef line 196595, pin port_clock_post1_1_split_3:440 not found.
+
+The split driver's cell and its net had one name, so the SPEF reader took
+the net's internal nodes for pins of the cell and dropped their parasitics.
+The balancing gave the net a name of its own (208d1b5), and round 1 runs
+again from the route stage.

@@ -131,7 +131,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
 | `make eco-limits eco-limits-bad` | the revision's cells changed and moved, frozen cells and SLVT share against the base, and the same check failing on a revision with a moved macro, a resized flop and 4% of cells swapped |
-| `make hold-report clock-levels clock-wires correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, clock-net wire delay against its placement estimate with the nets that cross a macro column, and setup under placement, global-route and extracted parasitics, on a routed database |
+| `make hold-report clock-levels clock-wires port-clock-nets correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, clock-net wire delay against its placement estimate with the nets that cross a macro column, port-register clock arrivals by clock net against sign-off's window, and setup under placement, global-route and extracted parasitics, on a routed database |
 | `make handoff` | one folder for each revision under `build/handoff` with GDS, LEF, Liberty, netlist, SPEF, SDCs, pin order, sign-off's IR and power reports and the run records |
 | `make signoff` | rebuilds both revisions up to GDS with their views, runs `signoff run` on `signoff/tsu.toml` and on `signoff/tsu_800.toml` (side by side where memory and swap reach 64 GB, else one after the other) with the own checks beside each (`scripts/signoff.sh`), and builds the hand-off folders; `RELEASE=1` adds the release bars |
 | `make checks` | the own checks: scan shift, four-state reset of the RTL and the netlist, the RTL assertions, SLVT share, utilization, chain balance, idle power and clock insertion |
