@@ -138,3 +138,29 @@ The split driver's cell and its net had one name, so the SPEF reader took
 the net's internal nodes for pins of the cell and dropped their parasitics.
 The balancing gave the net a name of its own (208d1b5), and round 1 runs
 again from the route stage.
+
+Repair round 1 at 208d1b5
+-------------------------
+
+The same clone ran round 1 again from its route stage with the renamed
+net. Balancing, repairs and the nets touched came out as before (564 hold
+endpoints, 693 hold buffers, 2,278 nets), the redraw went from 27,109
+markers to 4,494, 3,394, 113, 4, 9 and none (2,941 s), and extraction read
+no STA-1652 warning::
+
+    post_route_1: after repair
+    worst slack max -25.3
+    tns max -634.4
+    worst slack min -38.9
+    tns min -430.7
+    clock: clk slow late port registers           2764 registers, arrival  477.2 to  556.0 ps, mean  506.3, farthest from mean  49.7 ps
+    clock: clk slow late all registers           14199 registers, arrival   84.0 to  637.4 ps, mean  498.9, farthest from mean 414.9 ps
+    clock: clk fast early port registers          2764 registers, arrival  248.4 to  324.2 ps, mean  275.5, farthest from mean  48.7 ps
+    clock: clk fast early all registers          14199 registers, arrival   42.9 to  341.7 ps, mean  267.8, farthest from mean 224.9 ps
+
+The latest port register now lies 57.1 ps after the mean of every register
+at SS and 56.4 ps at FF, inside sign-off's 64.5 ps, where the route stage's
+extraction had it 89.5 ps after. The worst setup path ends at a bank's
+clock-gate enable (``_102473_``, from ``banks[1].tile_bank.write_address[6]_reg``).
+363 pins are over the slew limit, against 556 after the 3803168 round;
+they are left to the second round and the patch.

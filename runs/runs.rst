@@ -266,6 +266,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, round 1)
      - 79,917 after round 1
      - not reported
+   * - the same clone, repair round 1 again with the split net named apart
+     - 208d1b5
+     - repair round 1 routed; round 2 running
+     - -25.3 after round 1
+     - -634.4
+     - -38.9 after round 1
+     - 0
+     - 0 (router, round 1)
+     - 79,917 after round 1
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
