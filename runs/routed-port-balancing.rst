@@ -164,3 +164,47 @@ extraction had it 89.5 ps after. The worst setup path ends at a bank's
 clock-gate enable (``_102473_``, from ``banks[1].tile_bank.write_address[6]_reg``).
 363 pins are over the slew limit, against 556 after the 3803168 round;
 they are left to the second round and the patch.
+
+Repair round 2 at 208d1b5
+-------------------------
+
+Round 2 balanced on round 1's extraction. It split the crowded nets again,
+among them two of round 1's split nets::
+
+    port_clock_post2: round 1, port registers 477.2 to 556.0 ps, mean 506.3, all registers 498.8, 0 leaf nets early, 481 registers late
+    port_clock_post2: round 1, 30 late registers moved to 10 leaf nets, 451 with no leaf net in reach
+    port_clock_post2: round 2, port registers 477.2 to 550.5 ps, mean 504.4, all registers 498.4, 0 leaf nets early, 318 registers late
+
+Repairing with its 15 ps margin, it inserted 3,475 hold buffers for 3,118
+endpoints and touched 7,147 nets (7,464 and 13,343 in the 3803168 round 2).
+The redraw converged: 27,417 markers after the first iteration, then
+4,646, 3,865, 172, 2, 1 and none (2,794 s). After it::
+
+    post_route_2: estimate after repair
+    worst slack max 15.3
+    worst slack min 15.0
+    post_route_2: after repair
+    worst slack max -56.8
+    tns max -3404.2
+    worst slack min -0.3
+    tns min -0.3
+    clock: clk slow late port registers           2764 registers, arrival  478.4 to  553.5 ps, mean  505.9, farthest from mean  47.5 ps
+    clock: clk slow late all registers           14199 registers, arrival   84.2 to  638.3 ps, mean  498.9, farthest from mean 414.8 ps
+    clock: clk fast early port registers          2764 registers, arrival  249.0 to  314.1 ps, mean  275.2, farthest from mean  38.9 ps
+    clock: clk fast early all registers          14199 registers, arrival   42.9 to  342.3 ps, mean  267.8, farthest from mean 224.8 ps
+
+Hold is met to within 0.3 ps, and the latest port register lies 54.6 ps
+after the mean at SS and 46.3 ps at FF, inside the 64.5 ps window. Setup
+is now the miss. The worst path runs from a bank's write-port address
+register, clocked at 573.9 ps, to an issue-queue wakeup register clocked at
+401.2 ps, and one net of the round's own setup repair takes 148.3 ps::
+
+     4    7.4   37.8  148.3  816.3 v clone22497/Y (BUFx4_ASAP7_75t_R)
+
+The repair timed the new net of ``clone22497`` without wire, so the
+estimate gave +15.3 ps where extraction gives -56.8 ps. The Vt round that
+follows the patch repairs setup by Vt swaps alone; whether it reaches this
+path had not been seen when this record was written. Shift-mode hold read
+-22.5 ps at FF on round 2's extraction, with 489 endpoints within 4 ps,
+which the first patch round buffers (501 hold buffers, 171 nets buffered
+for slew, 2 clock drivers sized up).

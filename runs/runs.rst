@@ -268,13 +268,13 @@ parasitics. Cells exclude taps and end caps.
      - not reported
    * - the same clone, repair round 1 again with the split net named apart
      - 208d1b5
-     - repair round 1 routed; round 2 running
-     - -25.3 after round 1
-     - -634.4
-     - -38.9 after round 1
+     - repair round 2 routed; patch round 1 running
+     - -56.8 after round 2 (-25.3 after round 1)
+     - -3,404.2
+     - -0.3 after round 2 (-38.9 after round 1)
      - 0
-     - 0 (router, round 1)
-     - 79,917 after round 1
+     - 0 (router, rounds 1 and 2)
+     - 83,410 after round 2
      - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,

@@ -31,8 +31,11 @@ pending list and the order of the sign-offs in `make signoff`. Every own
 check passes. Since 1e06367 the slow clock pins move in the second patch
 round instead of a routed stage of their own, and since 3803168 the route
 stage repairs hold on global-route parasitics, which see the clock nets that
-detour round the macro columns (runs/routed-clock-hold.rst). No database of
-that flow has been signed off. This is not yet the release: no `make
+detour round the macro columns (runs/routed-clock-hold.rst). Since 208d1b5
+the routed repair rounds balance the port registers on drawn leaf nets and
+split crowded clock nets instead of moving registers onto tree nets
+(runs/routed-port-balancing.rst). No database of that flow has been signed
+off. This is not yet the release: no `make
 signoff` from a clean checkout has finished (runs/clean-run.rst), so
 release 1.0 is not named.
 
@@ -73,12 +76,14 @@ Open:
   its cache folder between sessions, and repair round 1 of the clean runs of
   ddce018 and fdbc644 did not converge in its redraw (34,169 and 10,119
   markers after 105 and 80 minutes). With hold repaired at the route stage
-  (3803168), the fdbc644 clone rebuilt from its route stage, routed clean,
-  and repair round 1 touched 1,906 nets and routed clean in 2,360 s, but its
-  port balancing moved register clock pins onto tree nets whose new wires
-  came out up to 157 ps slow, so hold read -122.8 ps after the round and the
-  port registers spread over 173 ps in round 2 (runs/routed-clock-hold.rst).
-  The moves in the routed rounds are the next change.
+  (3803168), the fdbc644 clone rebuilt from its route stage and routed
+  clean. With the routed rounds' balancing of 208d1b5 both repair rounds
+  routed clean (2,941 and 2,794 s), hold read -0.3 ps and the latest port
+  register 54.6 ps after the mean after round 2, but setup read -56.8 ps
+  (TNS -3,404.2 ps): a net added by round 2's own setup repair was timed
+  without wire and takes 148.3 ps extracted (runs/routed-port-balancing.rst).
+  The patch rounds, the Vt round and the sign-offs of that clone had not
+  run when these figures were written.
 - Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
   revision, which therefore swaps Vt only. The hold-buffer count (about
   13,500) comes from the clock tree's depth, the bank branches arriving
@@ -87,6 +92,11 @@ Open:
   so 63 such nets detour round it and the worst adds 100 ps of wire delay
   (`make clock-wires`). The tree has not been rebuilt to keep its nets on
   one side of a column.
+- The balancing after the clock tree still moves late port registers up
+  onto tree nets, so that four of the operand gate's level-3 nets drive 51
+  to 102 registers, and it leaves leaf buffers that drive only a dummy load
+  of the tree builder. The routed rounds split those nets and remove such
+  buffers, but the tree stage itself has not been changed.
 - Each routed round draws every wire again, 40 to 60 minutes or more,
   since keeping the untouched wires left the router with markers it could
   not clear (252 in the patch, 9 in the clock stage after two DRT-1231
