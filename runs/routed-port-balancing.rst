@@ -203,8 +203,18 @@ register, clocked at 573.9 ps, to an issue-queue wakeup register clocked at
 
 The repair timed the new net of ``clone22497`` without wire, so the
 estimate gave +15.3 ps where extraction gives -56.8 ps. The Vt round that
-follows the patch repairs setup by Vt swaps alone; whether it reaches this
-path had not been seen when this record was written. Shift-mode hold read
+follows the patch repairs setup by Vt swaps alone. As a trial outside the
+flow, its setup step (``repair_timing -setup -sequence vt_swap
+-setup_margin 5``) was run by hand on round 2's database and extraction::
+
+    final |       0 |       9 |        0 |      0 |     0 |    +0.0% |    5.563 |    -4278.9 |        0.0 |      0 | banks\[1\].tile_bank.write_mask\[38\]_reg/D
+    worst slack max 5.6
+    tns max 0.0
+    worst slack min -0.3
+
+Nine swaps, with no wire changed, would close setup on that database. The
+flow's own Vt round works on the second patch round's extraction instead,
+which had not been reached when this record was written. Shift-mode hold read
 -22.5 ps at FF on round 2's extraction, with 489 endpoints within 4 ps,
 which the first patch round buffers (501 hold buffers, 171 nets buffered
 for slew, 2 clock drivers sized up).

@@ -82,8 +82,9 @@ Open:
   register 54.6 ps after the mean after round 2, but setup read -56.8 ps
   (TNS -3,404.2 ps): a net added by round 2's own setup repair was timed
   without wire and takes 148.3 ps extracted (runs/routed-port-balancing.rst).
-  The patch rounds, the Vt round and the sign-offs of that clone had not
-  run when these figures were written.
+  Run by hand on that database, the Vt round's setup step took setup to
+  +5.6 ps with nine swaps. The patch rounds, the Vt round and the sign-offs
+  of that clone had not run when these figures were written.
 - Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
   revision, which therefore swaps Vt only. The hold-buffer count (about
   13,500) comes from the clock tree's depth, the bank branches arriving
