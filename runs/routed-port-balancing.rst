@@ -218,3 +218,30 @@ which had not been reached when this record was written. Shift-mode hold read
 -22.5 ps at FF on round 2's extraction, with 489 endpoints within 4 ps,
 which the first patch round buffers (501 hold buffers, 171 nets buffered
 for slew, 2 clock drivers sized up).
+
+Patch round 1 at 208d1b5
+------------------------
+
+The first patch round buffered 171 nets over the slew limits, sized up 2
+clock drivers and put 501 hold buffers at endpoints within 4 ps of hold in
+either mode. It touched 1,342 nets, and its redraw went from 27,174 markers
+to 4,570, 3,787, 122, 1 and none (2,561 s). After it::
+
+    post_route_patch_1: after
+    worst slack max -47.3
+    tns max -2153.1
+    worst slack min at slow -30.3
+    worst slack min at typical -26.2
+    worst slack min at fast -31.8
+    tns min -290.5
+    post_route_patch_1: 22 clock pins over 57 ps at TT
+    post_route_patch_1: 84085 cells, SLVT 0.9%
+
+The hold misses are those that the patch is built to leave for its second
+round: a new slew buffer sharpens an edge that had met hold only through
+its slow slew. The worst runs from ``banks[0].tile_bank.read_data[345]_reg``
+through ``patch1_slew_8026052`` to ``operand_stage.array_c_data[345]_reg``
+and misses by 31.8 ps at FF. 26 pins remain over 315 ps at SS, most of them
+at the inputs of the round's own new buffers. Setup keeps its worst path
+from round 2. The second patch round and the Vt round had not run when this
+record was written; they start again from this database.

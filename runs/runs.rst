@@ -268,13 +268,13 @@ parasitics. Cells exclude taps and end caps.
      - not reported
    * - the same clone, repair round 1 again with the split net named apart
      - 208d1b5
-     - repair round 2 routed; patch round 1 running
-     - -56.8 after round 2 (-25.3 after round 1)
-     - -3,404.2
-     - -0.3 after round 2 (-38.9 after round 1)
+     - patch round 1 routed; patch round 2 next
+     - -47.3 after patch round 1 (-56.8 after repair round 2, -25.3 after round 1)
+     - -2,153.1
+     - -31.8 at FF after patch round 1 (-0.3 after repair round 2)
      - 0
-     - 0 (router, rounds 1 and 2)
-     - 83,410 after round 2
+     - 0 (router, repair rounds 1 and 2, patch round 1)
+     - 84,085 after patch round 1
      - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,

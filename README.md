@@ -83,8 +83,10 @@ Open:
   (TNS -3,404.2 ps): a net added by round 2's own setup repair was timed
   without wire and takes 148.3 ps extracted (runs/routed-port-balancing.rst).
   Run by hand on that database, the Vt round's setup step took setup to
-  +5.6 ps with nine swaps. The patch rounds, the Vt round and the sign-offs
-  of that clone had not run when these figures were written.
+  +5.6 ps with nine swaps. Patch round 1 then routed clean and read setup
+  -47.3 ps and hold -31.8 ps at FF, the misses behind its new slew buffers
+  that its second round is built to mend. Patch round 2, the Vt round and
+  the sign-offs of that clone had not run when these figures were written.
 - Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
   revision, which therefore swaps Vt only. The hold-buffer count (about
   13,500) comes from the clock tree's depth, the bank branches arriving
