@@ -4,6 +4,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# A dry run of make signoff still runs this script through the recipe's $(MAKE) lines, and the own checks'
+# inner makes would then only print their commands and pass, so it is refused.
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [[ "$flags" != -* && "$flags" == *n* ]]; then
+    echo "signoff.sh: refused under make -n (MAKEFLAGS '$MAKEFLAGS'), whose inner makes would only print their commands"
+    exit 1
+fi
+
 # The base revision by default; tsu_800 signs off the ECO revision and points the own checks at its build
 config=${1:-tsu}
 case "$config" in
