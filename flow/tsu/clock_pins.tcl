@@ -8,14 +8,52 @@ sync_arrivals
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set leaves [leaf_nets]
 
+# Split leaf drivers
+# A repair round places the copy of a split leaf driver beside the original, so the far registers that it
+# takes lie 30 to 45 um away. On one such net of 22 port registers their edges reached 63 to 73 ps at TT, and
+# 71 ps with the driver two sizes up, since the wire sets them. A copy with a slow pin moves to the middle of
+# its registers and keeps them all. Moving its pins instead put 21 of them on one level-3 net, whose edges then
+# reached 151 ps and whose registers missed hold by 35 ps at FF.
+set slow_pins [slow_clock_pins typical 57.0]
+set relocated {}
+foreach pin $slow_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [net_driver $net]
+    if {[dict exists $relocated $net] || $driver eq "NULL" || ![string match *_split_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set registers [register_clock_pins $net]
+    foreach register $registers {
+        lassign [iterm_xy [sta::sta_to_db_pin $register]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set inst [$driver getInst]
+    lassign [iterm_xy $driver] old_x old_y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {round($sum_x / [llength $registers] * $dbu) - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {round($sum_y / [llength $registers] * $dbu)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set relocated $net 1
+    puts [format "%s: %s moved from (%.1f, %.1f) to the middle of its %d registers at (%.1f, %.1f)" \
+        $name [$inst getName] $old_x $old_y [llength $registers] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Moves
 # A slow pin joins the nearest leaf net of its own gate whose arrival at SS lies within 10 ps of the pin's, so
 # that its paths keep their clock to within a few picoseconds. Its old leaf wire is long, which sizing its
-# driver up did not cure.
+# driver up did not cure. A leaf net takes at most four pins, since the moves are judged on its old load.
 set moved 0
-foreach pin [slow_clock_pins typical 57.0] {
+set joined {}
+foreach pin $slow_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
+    if {[dict exists $relocated $net]} {
+        continue
+    }
     set gate [gate_above $net]
     set arrival [late_arrival $pin]
     lassign [iterm_xy $iterm] x y
@@ -26,7 +64,8 @@ foreach pin [slow_clock_pins typical 57.0] {
         foreach leaf [dict get $leaves $gate] {
             lassign $leaf leaf_net leaf_xy places leaf_arrival
             set distance [expr {abs($x - [lindex $leaf_xy 0]) + abs($y - [lindex $leaf_xy 1])}]
-            if {$leaf_net ne $net && $distance < $best_distance && abs($leaf_arrival - $arrival) <= 10.0} {
+            if {$leaf_net ne $net && $distance < $best_distance && abs($leaf_arrival - $arrival) <= 10.0
+                && (![dict exists $joined $leaf_net] || [dict get $joined $leaf_net] < 4)} {
                 set best $leaf
                 set best_distance $distance
             }
@@ -39,6 +78,7 @@ foreach pin [slow_clock_pins typical 57.0] {
     lassign $best leaf_net leaf_xy places leaf_arrival
     $iterm disconnect
     $iterm connect $leaf_net
+    dict incr joined $leaf_net
     puts [format "%s: %s from %s to %s, %.1f um from its driver, arrival %.1f ps against %.1f ps" \
         $name [get_full_name $pin] [$net getName] [$leaf_net getName] $best_distance $leaf_arrival $arrival]
     incr moved

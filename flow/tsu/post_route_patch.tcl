@@ -59,7 +59,9 @@ foreach scene {slow typical fast} {
     }
 }
 foreach net [slow_clock_pin_nets typical 57.0] {
-    dict set nets $net 1
+    if {![info exists relocated] || ![dict exists $relocated $net]} {
+        dict set nets $net 1
+    }
 }
 set clock_nets 0
 set buffered_nets 0
@@ -77,10 +79,13 @@ puts "$name: [dict size $nets] nets over the limits, $clock_nets clock drivers s
 # Hold
 # The last hold misses get a delay buffer at the endpoint, where the endpoint's setup slack leaves room, at
 # every corner. The margin allows for the new wires. The shift mode's misses come from the shift step, since
-# the sign-off SDC helpers take one mode a session, and get one buffer each.
+# the sign-off SDC helpers take one mode a session, and get one buffer each. The second round aims 10 ps above
+# hold, since every wire is drawn again after it and the first patch round's redraw moved hold at FF from its
+# estimate of -3.6 ps to -31.8 ps, and the second's, away from its moved clock pins, left -9.4 ps.
 set hold_buffers 0
+set hold_margin [expr {$round == 2 ? 10.0 : 4.0}]
 foreach scene $loaded_corners {
-    incr hold_buffers [hold_buffers_at $scene 4.0 40.0]
+    incr hold_buffers [hold_buffers_at $scene $hold_margin 40.0]
 }
 set list_file [open [file join $build_dir ${name}_shift_hold.txt]]
 foreach pin_name [split [string trim [read $list_file]] \n] {
