@@ -50,8 +50,9 @@ if {$round == 2} {
 # (RSZ-0075), so each such net gets a buffer of its own here, or its driver one size up on a clock net. The
 # other nets keep their guides, so the margins are small: 5 ps under the data limit at every corner, and
 # register clock pins at 57 ps at TT against the 60 ps that sign-off allows. Capacitance limits differ by cell
-# and stay the library's.
-set_max_transition 315 [current_design]
+# and stay the library's. The second round aims at 300 ps, since its redraw took the scan enable net of a clock
+# gate, within the limit before, to 326 ps at SS.
+set_max_transition [expr {$round == 2 ? 300 : 315}] [current_design]
 set nets {}
 foreach scene {slow typical fast} {
     foreach net [violator_nets $scene] {
