@@ -245,3 +245,66 @@ and misses by 31.8 ps at FF. 26 pins remain over 315 ps at SS, most of them
 at the inputs of the round's own new buffers. Setup keeps its worst path
 from round 2. The second patch round and the Vt round had not run when this
 record was written; they start again from this database.
+
+Patch round 2, Vt round and sign-off at 208d1b5
+-----------------------------------------------
+
+The second patch round (resumed at 6b59c33, whose changes since 208d1b5
+touch no stage) moved 21 slow register clock pins, buffered 18 nets, sized
+up one clock driver and added 87 hold buffers. Its estimate gave hold
++4.3 ps at FF. The redraw ended clean in 2,920 s, and after it::
+
+    post_route_patch_2: after
+    worst slack max -49.5
+    tns max -2653.2
+    worst slack min at slow 11.3
+    worst slack min at typical -6.5
+    worst slack min at fast -35.5
+    tns min -800.2
+    post_route_patch_2: 42 clock pins over 57 ps at TT
+
+The clock-pin move caused it. The 21 pins were port registers of
+``port_clock_post1_1_split_1_net``, the far half of a net that repair
+round 1 split, whose copied driver (``BUFx16f``) stands beside the
+original, 30 to 45 um from them. Their edges read 63 to 73 ps at TT. The
+move put them all on ``clknet_3_4__leaf__055799_``, one level-3 net of
+the same gate within 10 ps of their arrival, which went from 27 to 48 pins.
+After the redraw the edges on that net read 130 to 151 ps at TT, its
+registers were clocked later, and the worst hold path, from
+``banks[1].tile_bank.read_data[143]_reg`` to
+``operand_stage.array_c_data[143]_reg``, had 110 ps of skew at FF. Of the
+126 endpoints within 5 ps of hold at FF, 50 were on that net. Away from it
+the worst was -9.4 ps (``load_buffer.arrival_data[60]_reg``). Sizing the
+copied driver up does not help: with the extracted wires of patch round 1,
+its pins read 73.1 ps with ``BUFx16f``, 72.0 ps with ``BUFx24`` and 71.3 ps
+with an SLVT ``BUFx24``, so the wire sets the edge.
+
+The Vt round then closed setup by swaps alone, and the final stage read
+setup +7.3 ps and hold -27.7 ps (TNS -506.6 ps). Sign-off of that
+database (``signoff run signoff/tsu.toml --release``) failed two checks::
+
+    FAIL  electrical   7 of 13 items passed, 629 s
+            fail slew/func/SS: 1 pins over; worst _102553_/SE 0.326 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst _102553_/SE 0.3324 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 639 s
+            fail hold/func/FF: -0.027664 ns (at least 0), banks[1].tile_bank.read_data[143]_reg/QN to operand_stage.array_c_data[143]_reg/D; 44 of 30949 endpoints miss, by 0.5066 ns in all
+
+The slew pin is the scan enable of clock gate ``_102553_`` on ``net8156``,
+52 loads over about 25 by 69 um behind ``load_slew8166``, a ``BUFx24``
+that the Vt round had already made SLVT. It was within the limit before
+the second patch round and over it after its redraw.
+
+Changes for the second patch round (d575110, 393b844)
+-----------------------------------------------------
+
+- A split copy with a slow register pin moves to the middle of its
+  registers and keeps them all, instead of giving them up.
+- A leaf net takes at most four moved pins.
+- The round inserts hold buffers up to 10 ps above hold instead of 4 ps,
+  since every wire is drawn again after it: patch round 1's redraw moved
+  hold at FF from its estimate of -3.6 ps to -31.8 ps.
+- The round buffers nets over 300 ps instead of 315 ps, for the scan
+  enable net above.
+
+Round 1 runs as before, so the clone kept its databases up to patch round 1
+and started again at the second patch round.

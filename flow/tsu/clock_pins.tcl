@@ -35,7 +35,26 @@ foreach pin $slow_pins {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {round($sum_x / [llength $registers] * $dbu) - [[$inst getMaster] getWidth] / 2}]
     set y [expr {round($sum_y / [llength $registers] * $dbu)}]
+
+    # The legalizer leaves a cell off the site grid where it finds no overlap, so the place is snapped to a row
+    set nearest ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} {
+            continue
+        }
+        set gap [expr {abs([$box yMin] - $y)}]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+            set nearest [list $gap $row]
+        }
+    }
+    set row [lindex $nearest 1]
+    lassign [$row getOrigin] row_x row_y
+    set site_width [[$row getSite] getWidth]
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    set y $row_y
     $inst setLocation $x $y
+    $inst setOrient [$row getOrient]
     $inst setPlacementStatus PLACED
     dict set relocated $net 1
     puts [format "%s: %s moved from (%.1f, %.1f) to the middle of its %d registers at (%.1f, %.1f)" \
