@@ -281,21 +281,30 @@ with an SLVT ``BUFx24``, so the wire sets the edge.
 
 The Vt round then closed setup by swaps alone, and the final stage read
 setup +7.3 ps and hold -27.7 ps (TNS -506.6 ps). Sign-off of that
-database (``signoff run signoff/tsu.toml --release``) failed two checks::
+database (``signoff run signoff/tsu.toml --release``) passed 26 checks and
+failed four, slack, clocks, electrical and record (the last because the
+recorded hold slack is that of the fifth pass). Every own check passed::
 
     FAIL  electrical   7 of 13 items passed, 629 s
             fail slew/func/SS: 1 pins over; worst _102553_/SE 0.326 ns (at most 0.32)
             fail slew/func/FF: 1 pins over; worst _102553_/SE 0.3324 ns (at most 0.32)
     FAIL  slack        34 of 36 items passed, 639 s
             fail hold/func/FF: -0.027664 ns (at least 0), banks[1].tile_bank.read_data[143]_reg/QN to operand_stage.array_c_data[143]_reg/D; 44 of 30949 endpoints miss, by 0.5066 ns in all
+    FAIL  clocks       8 of 13 items passed, 3932 s
+            fail port_skew/func/SS/clk: 0.072123 ns (at most 0.0645), operand_stage.array_c_data[131]_reg/CLK at 0.5356, mean 0.4635; 33 of 2764 port registers over
+            fail slew/func/TT: 151.38 ps (at most 60), operand_stage.array_c_data[131]_reg/CLK; 42 of 14237 pins over
+    SIGNOFF FAIL tsu (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels
+
+The hold, port-skew and clock-pin slew misses all lie on the level-3 net
+that took the moved pins.
 
 The slew pin is the scan enable of clock gate ``_102553_`` on ``net8156``,
 52 loads over about 25 by 69 um behind ``load_slew8166``, a ``BUFx24``
 that the Vt round had already made SLVT. It was within the limit before
 the second patch round and over it after its redraw.
 
-Changes for the second patch round (d575110, 393b844)
------------------------------------------------------
+Changes for the second patch round (d575110 to e169d83)
+-------------------------------------------------------
 
 - A split copy with a slow register pin moves to the middle of its
   registers and keeps them all, instead of giving them up.
@@ -306,5 +315,16 @@ Changes for the second patch round (d575110, 393b844)
 - The round buffers nets over 300 ps instead of 315 ps, for the scan
   enable net above.
 
-Round 1 runs as before, so the clone kept its databases up to patch round 1
-and started again at the second patch round.
+The first try of these changes stopped before its redraw: the moved copy
+stood off the site grid, which the legalizer left as it was::
+
+    [WARNING DPL-0006] Site aligned check failed (1).
+     port_clock_post1_1_split_1
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Since e169d83 the copy is snapped to a row and site first. On patch round
+1's database the copy moved from (116.3, 76.0), east of the east macro
+column, to (91.5, 89.9) in bank 1's channel, where its 22 registers lie
+within 87.9 to 96.1 by 81.4 to 96.0 um, so its leaf wire no longer crosses
+the column. Round 1 runs as before, so the clone kept its databases up to
+patch round 1 and started again at the second patch round.
