@@ -276,6 +276,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, repair rounds 1 and 2, patch round 1)
      - 84,085 after patch round 1
      - not reported
+   * - the same clone, resumed at patch round 2 (no stage changed since 208d1b5)
+     - 6b59c33
+     - sign-off of the base, SIGNOFF FAIL (slack, clocks, electrical, record)
+     - +7.3 after the Vt round (-49.5 after patch round 2)
+     - 0.0
+     - -27.7 at FF (-35.5 after patch round 2), port skew 72.1 ps at SS, clock-pin slew 151.4 ps at TT, one pin 326 ps at SS
+     - 0
+     - 0 (router, patch round 2; sign-off DRC and LVS pass)
+     - 84,190
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
