@@ -8,6 +8,60 @@ sync_arrivals
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set leaves [leaf_nets]
 
+# Nearest free place on a row for a cell of a given width, within ten rows, snapped to the site grid
+proc free_place {x y width self} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) <= 10 * [$box dy]} {
+            dict set rows $row {}
+        }
+    }
+    set low [expr {$y - 11 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+    set high [expr {$y + 12 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {$inst eq $self || [$box yMax] < $low || [$box yMin] > $high
+            || [$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+            continue
+        }
+        dict for {row taken} $rows {
+            set row_box [$row getBBox]
+            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+                dict lappend rows $row [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set best ""
+    dict for {row taken} $rows {
+        set row_box [$row getBBox]
+        set site_width [[$row getSite] getWidth]
+        set start [$row_box xMin]
+        foreach span [concat [lsort -integer -index 0 $taken] [list [list [$row_box xMax] [$row_box xMax]]]] {
+            lassign $span taken_min taken_max
+            if {$taken_min - $start >= $width} {
+                set place [expr {min(max($x, $start), $taken_min - $width)}]
+                set place [expr {[$row_box xMin] + (($place - [$row_box xMin]) / $site_width) * $site_width}]
+                if {$place < $start} {
+                    incr place $site_width
+                }
+                if {$place + $width <= $taken_min} {
+                    set cost [expr {abs($place - $x) + abs([$row_box yMin] - $y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $place [$row_box yMin] [$row getOrient]]
+                    }
+                }
+            }
+            set start [expr {max($start, $taken_max)}]
+        }
+    }
+    if {$best eq ""} {
+        error "free_place: no free place within ten rows of ($x, $y)"
+    }
+    return [lrange $best 1 end]
+}
+
 # Split leaf drivers
 # A repair round places the copy of a split leaf driver beside the original, so the far registers that it
 # takes lie 30 to 45 um away. On one such net of 22 port registers their edges reached 63 to 73 ps at TT, and
@@ -36,27 +90,13 @@ foreach pin $slow_pins {
     set x [expr {round($sum_x / [llength $registers] * $dbu) - [[$inst getMaster] getWidth] / 2}]
     set y [expr {round($sum_y / [llength $registers] * $dbu)}]
 
-    # The legalizer leaves a cell off the site grid where it finds no overlap, so the place is snapped to a row
-    set nearest ""
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$x < [$box xMin] || $x >= [$box xMax]} {
-            continue
-        }
-        set gap [expr {abs([$box yMin] - $y)}]
-        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
-            set nearest [list $gap $row]
-        }
-    }
-    set row [lindex $nearest 1]
-    lassign [$row getOrigin] row_x row_y
-    set site_width [[$row getSite] getWidth]
-    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
-    set y $row_y
+    # The copy takes the free row gap nearest that point. The round's legalizer locks every cell that keeps its
+    # master, and with its neighbours locked the legalizer put the copy 73 um away, though gaps lay within a few rows.
+    lassign [free_place $x $y [[$inst getMaster] getWidth] $inst] x y orient
     $inst setLocation $x $y
-    $inst setOrient [$row getOrient]
+    $inst setOrient $orient
     $inst setPlacementStatus PLACED
-    dict set relocated $net 1
+    dict set relocated $net [$inst getName]
     puts [format "%s: %s moved from (%.1f, %.1f) to the middle of its %d registers at (%.1f, %.1f)" \
         $name [$inst getName] $old_x $old_y [llength $registers] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
