@@ -303,7 +303,7 @@ The slew pin is the scan enable of clock gate ``_102553_`` on ``net8156``,
 that the Vt round had already made SLVT. It was within the limit before
 the second patch round and over it after its redraw.
 
-Changes for the second patch round (d575110 to e169d83)
+Changes for the second patch round (d575110 to 3b6c639)
 -------------------------------------------------------
 
 - A split copy with a slow register pin moves to the middle of its
@@ -315,16 +315,25 @@ Changes for the second patch round (d575110 to e169d83)
 - The round buffers nets over 300 ps instead of 315 ps, for the scan
   enable net above.
 
-The first try of these changes stopped before its redraw: the moved copy
-stood off the site grid, which the legalizer left as it was::
+The first two tries of these changes stopped before their redraw. The moved
+copy first stood off the site grid, and then, snapped to a row, on top of a
+register, since the round's legalizer locks every cell whose master is
+unchanged::
 
     [WARNING DPL-0006] Site aligned check failed (1).
      port_clock_post1_1_split_1
     [ERROR DPL-0033] detailed placement checks failed.
 
-Since e169d83 the copy is snapped to a row and site first. On patch round
-1's database the copy moved from (116.3, 76.0), east of the east macro
-column, to (91.5, 89.9) in bank 1's channel, where its 22 registers lie
-within 87.9 to 96.1 by 81.4 to 96.0 um, so its leaf wire no longer crosses
-the column. Round 1 runs as before, so the clone kept its databases up to
-patch round 1 and started again at the second patch round.
+    [WARNING DPL-0005] Overlap check failed (1).
+     port_clock_post1_1_split_1 (BUFx16f_ASAP7_75t_L) overlaps operand_stage.hold_data\[172\]_reg (SDFHx1_ASAP7_75t_L)
+
+Run by hand with every other cell locked, or with only the cells within
+8 um free, the legalizer put the copy at (128.8, 162.3) um, 73 um from its
+registers. Since 3b6c639 the copy takes the nearest free gap within ten
+rows of the middle of its registers, on the site grid. On patch round 1's
+database the middle lies at (91.4, 89.9) um in bank 1's channel, where the
+22 registers lie within 87.9 to 96.1 by 81.4 to 96.0 um, and the copy lands
+at (96.6, 88.8) um (from (116.3, 76.0) um, east of the east macro column),
+so its leaf wire no longer crosses the column. Round 1 runs as before, so
+the clone kept its databases up to patch round 1 and started again at the
+second patch round.
