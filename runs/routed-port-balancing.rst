@@ -337,3 +337,49 @@ at (96.6, 88.8) um (from (116.3, 76.0) um, east of the east macro column),
 so its leaf wire no longer crosses the column. Round 1 runs as before, so
 the clone kept its databases up to patch round 1 and started again at the
 second patch round.
+
+Patch round 2, Vt round and sign-off at 3b6c639
+-----------------------------------------------
+
+The second patch round moved the split copy, moved no clock pin, buffered
+51 nets over 300 ps, sized up one clock driver and added 151 hold buffers.
+It touched 366 nets, and its redraw ended clean in 2,501 s::
+
+    post_route_patch_2: estimate after the edits
+    worst slack min at fast 10.1
+    post_route_patch_2: after
+    worst slack max -42.4
+    tns max -1721.0
+    worst slack min at slow 0.2
+    worst slack min at typical -5.0
+    worst slack min at fast -23.8
+    tns min -87.3
+    post_route_patch_2: 0 clock pins over 57 ps at TT
+
+The Vt round made 9 slow-net drivers SLVT and 16 cells RVT for hold, and
+the final stage read setup +5.1 ps and hold -13.9 ps (TNS -23.3 ps), with
+84,287 cells and 0.9% SLVT. Sign-off of the final database passed every
+check but slack, and every own check passed::
+
+    PASS  electrical   13 of 13 items passed, 618 s
+    FAIL  slack        34 of 36 items passed, 630 s
+            fail hold/func/FF: -0.013865 ns (at least 0), banks[0].tile_bank.read_data[324]_reg/QN to operand_stage.array_c_data[324]_reg/D; 3 of 30949 endpoints miss, by 0.02328 ns in all
+    PASS  clocks       13 of 13 items passed, 3908 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL tsu (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels
+
+The move of the split copy cured the port-skew and clock-pin misses, and
+the lower slew target the scan enable pin. The three hold misses lie behind
+the round's own new slew buffers, as after patch round 1::
+
+    33.8  285.9 ^ banks[0].tile_bank.read_data[324]_reg/QN (SDFHx1_ASAP7_75t_R)
+    22.4  308.3 ^ patch2_slew_2226669/Y (BUFx4_ASAP7_75t_R)
+    22.1  330.5 v _071101_/Y (OAI22x1_ASAP7_75t_R)
+
+The round's estimate times a buffered net on the extracted wires of the
+whole old net, so it sees the slow edge that the buffer removes, and the
+hold margin of 10 ps did not cover it. Not yet tried: estimating the
+buffered nets' parasitics from placement before the hold step, so that the
+hold buffers see the sharper edge. The Vt round cannot mend these misses,
+since their cells are RVT already. The 800 MHz revision of this run had not
+been built when this record was written.

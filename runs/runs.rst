@@ -286,6 +286,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, patch round 2; sign-off DRC and LVS pass)
      - 84,190
      - not reported
+   * - the same clone, patch round 2 again with the split driver moved to its registers
+     - 3b6c639
+     - sign-off of the base, SIGNOFF FAIL (slack only)
+     - +5.1 after the Vt round (-42.4 after patch round 2)
+     - 0.0
+     - -13.9 at FF, 3 endpoints, TNS -23.3 (-23.8 after patch round 2); clocks and electrical pass
+     - 0
+     - 0 (router, patch round 2; sign-off DRC and LVS pass)
+     - 84,287
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
