@@ -34,10 +34,13 @@ stage repairs hold on global-route parasitics, which see the clock nets that
 detour round the macro columns (runs/routed-clock-hold.rst). Since 208d1b5
 the routed repair rounds balance the port registers on drawn leaf nets and
 split crowded clock nets instead of moving registers onto tree nets
-(runs/routed-port-balancing.rst). No database of that flow has been signed
-off. This is not yet the release: no `make
-signoff` from a clean checkout has finished (runs/clean-run.rst), so
-release 1.0 is not named.
+(runs/routed-port-balancing.rst). A clean clone of that flow, resumed at
+its second patch round with the scripts of 3b6c639, reached sign-off of
+the base: every check passed but slack, where hold misses by 13.9 ps at FF
+on 3 of 30,949 endpoints behind the round's new slew buffers (signoff/pending).
+Every own check passed. Its 800 MHz revision was not built. This is not yet
+the release: no `make signoff` from a clean checkout has given SIGNOFF PASS
+(runs/clean-run.rst), so release 1.0 is not named.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
 | --- | --- | --- | --- |
