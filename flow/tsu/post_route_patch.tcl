@@ -65,15 +65,25 @@ foreach net [slow_clock_pin_nets typical 57.0] {
     }
 }
 set clock_nets 0
-set buffered_nets 0
+set data_nets {}
 foreach net [dict keys $nets] {
     if {[net_driver $net] eq "NULL"} {
         puts "$name: [$net getName] is driven by a port and stays as it is"
     } elseif {[$net getSigType] eq "CLOCK"} {
         incr clock_nets [upsize_driver $net]
     } else {
-        incr buffered_nets [buffer_net $net]
+        lappend data_nets $net
     }
+}
+
+# A split net keeps what is left of its extracted wires and its new nets have none, so a buffered driver
+# looked slower to the hold step than it is once routed. The second round's redraw thus took hold at FF from
+# its estimate of +10.1 ps to -23.8 ps. From here on each net that a buffer splits is estimated from
+# placement, while the others keep their extraction, and so do the clock nets above, whose wires stay.
+est::set_parasitics_src placement
+set buffered_nets 0
+foreach net $data_nets {
+    incr buffered_nets [buffer_net $net]
 }
 puts "$name: [dict size $nets] nets over the limits, $clock_nets clock drivers sized up, $buffered_nets nets buffered"
 
@@ -114,7 +124,7 @@ close $list_file
 puts "$name: $hold_buffers hold buffers"
 
 # Estimate
-# The changed nets have no parasitics until they are routed and extracted.
+# The nets that the buffers split are timed on placement parasitics until they are routed and extracted.
 puts "$name: estimate after the edits"
 report_patch_timing
 
