@@ -107,6 +107,7 @@ foreach pin $slow_pins {
 # driver up did not cure. A leaf net takes at most four pins, since the moves are judged on its old load.
 set moved 0
 set joined {}
+set stayed {}
 foreach pin $slow_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -132,6 +133,7 @@ foreach pin $slow_pins {
     }
     if {$best eq ""} {
         puts "$name: [get_full_name $pin] on [$net getName] has no nearer leaf net of $gate"
+        dict lappend stayed $net $pin
         continue
     }
     lassign $best leaf_net leaf_xy places leaf_arrival
@@ -143,3 +145,56 @@ foreach pin $slow_pins {
     incr moved
 }
 puts "$name: $moved clock pins moved"
+
+# Slow registers on a tree net
+# The placed block's balancing can leave tens of port registers on a tree net, whose wires then run on the
+# lower metals. On one such net 47 registers within 14 by 13 um read 59 to 97 ps at TT, with up to 2.3 kOhm
+# of wire from the driver, and its driver four sizes up did not help, since the wire sets them. Such registers
+# are split by position into groups of at most 24, each behind a copy of the driver at the group's middle on
+# the driver's own input net, so that each new wire is short.
+set split_index 0
+dict for {net pins} $stayed {
+    set driver [net_driver $net]
+    if {[llength $pins] < 8 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set places {}
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+        lappend places [list $x $y $pin]
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $places]
+    set groups [expr {int(ceil([llength $sorted] / 24.0))}]
+    set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        set copy_name ${name}_split_[incr split_index]
+        set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {round([mean [lmap place $group {lindex $place 0}]] * $dbu) - [[$inst getMaster] getWidth] / 2}]
+        set y [expr {round([mean [lmap place $group {lindex $place 1}]] * $dbu)}]
+        lassign [free_place $x $y [[$inst getMaster] getWidth] $copy] x y orient
+        $copy setLocation $x $y
+        $copy setOrient $orient
+        $copy setPlacementStatus PLACED
+        foreach place $group {
+            set iterm [sta::sta_to_db_pin [lindex $place 2]]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        dict set relocated $net $copy_name
+        dict set relocated $copy_net $copy_name
+        puts [format "%s: %d slow registers of %s moved to %s at (%.1f, %.1f)" $name [llength $group] [$net getName] \
+            $copy_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+}
