@@ -108,6 +108,140 @@ with synthesis, floorplan, placement and the clock tree kept, since their
 inputs did not change. Routing ran on fourteen threads on cores 1 to 14
 (``make signoff RELEASE=1 ROUTE_THREADS=14 ROUTE_CPUS=1-14``).
 
+Clean clone of 5b09b04 on a new machine
+---------------------------------------
+
+The cache folder did not survive into this session, since the machine was
+replaced, so a clean clone of 5b09b04 started from synthesis, with routing
+on fourteen threads on cores 1 to 14 (``make signoff RELEASE=1
+ROUTE_THREADS=14 ROUTE_CPUS=1-14``). This machine is about three times as
+fast as the last one. Synthesis to placement took 9 minutes, the clock
+tree 11, and the route stage 25, with a detailed route of 965 s and no
+marker. Each routed round took 26 to 32 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - nets touched
+     - detailed route (s)
+     - setup after (ps)
+     - hold after (ps)
+   * - route stage
+     - all
+     - 965
+     - -47.9 (extracted)
+     - -37.8 at FF
+   * - repair round 1
+     - 3,471
+     - 1,098
+     - -34.5
+     - -13.5
+   * - repair round 2
+     - 9,083
+     - 1,430
+     - -6.9
+     - -1.0
+   * - patch round 1
+     - 568
+     - 1,380
+     - +0.2
+     - -0.7 at FF
+   * - patch round 2
+     - 146
+     - 1,200
+     - +0.1
+     - +8.6 at FF
+
+Every redraw ended with no marker. The patch rounds of this clone ran with
+the change below (08f83e5), which was pulled into the clone during repair
+round 2, before either patch round had started.
+
+Patch rounds on placement parasitics
+------------------------------------
+
+In the clean run of 3b6c639 hold at FF came out 34 ps short of the second
+patch round's estimate (+10.1 ps estimated, -23.8 ps routed), behind the
+round's own slew buffers. A net that an edit splits keeps what is left of
+its extracted wires in STA, and its new nets have none. Tried on a small
+routed block, the driver of a net split by a buffer read 6.85 fF and a
+13.4 ps edge on the remnant of its extraction, and 2.15 fF and 6.9 ps once
+that net was estimated from placement, so the buffered driver looked slower
+than it is. The patch round now sizes its clock drivers on their
+extraction, then sets the parasitics source to placement, so that every net
+that a slew or hold buffer splits is estimated from placement while the
+other nets keep their extraction (08f83e5).
+
+A first try that also estimated every net of a resized cell from placement,
+the clock nets of the upsized clock drivers among them, put 217 ps of skew
+on one bank write path and read hold -56.0 ps at SS. It was run only as a
+probe, on the route stage database without routing, and was not kept.
+
+On this clone the estimate now tracks the routed result::
+
+    post_route_patch_1: estimate after the edits
+    worst slack min at fast 4.0
+    post_route_patch_1: after
+    worst slack min at fast -0.7
+    post_route_patch_2: estimate after the edits
+    worst slack min at fast 10.0
+    post_route_patch_2: after
+    worst slack min at fast 8.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - hold buffers
+     - hold at FF, estimate (ps)
+     - hold at FF, routed (ps)
+   * - patch round 1 at 208d1b5
+     - not reported
+     - -3.6
+     - -31.8
+   * - patch round 2 at 3b6c639
+     - 151
+     - +10.1
+     - -23.8
+   * - patch round 1 at 08f83e5
+     - 73
+     - +4.0
+     - -0.7
+   * - patch round 2 at 08f83e5
+     - 21
+     - +10.0
+     - +8.6
+
+The Vt round then made four slow-net drivers SLVT and swapped no cell for
+hold, and the final stage read setup +10.5 ps and hold +8.6 ps with 84,677
+cells and 1.1% SLVT. At 1.250 ns the same database reads setup -29.5 ps
+(TNS -1,027.1 ps) on 123 endpoints, which the 800 MHz round's 78 Vt swaps
+took to +5.1 ps.
+
+Slow registers on a tree net
+----------------------------
+
+Both patch rounds of this clone left 47 to 49 register clock pins over
+57 ps at TT, all on one level-3 clock net of the operand gate::
+
+    post_route_patch_2: operand_stage.result_data[256]_reg/CLK on clknet_3_2_0__055766_ has no nearer leaf net of _102519_
+    upsize_driver: clkbuf_3_2_0__055766_ on clknet_3_2_0__055766_ from BUFx16f_ASAP7_75t_L to BUFx24_ASAP7_75t_L
+    post_route_patch_2: 47 clock pins over 57 ps at TT
+
+The net carries 52 register clock pins, nearly all of result registers,
+within 14 by 13 um at the east edge (x 115 to 129 um, y 35 to 48 um), four
+leaf buffers and one dummy load of the tree builder. The placed block's balancing had put the registers there.
+Its extraction holds 21.6 fF of wire, and the path from the driver to the
+far register pins has up to 1.7 kOhm, to one leaf buffer's input
+2.3 kOhm, so their edges read 59 to 97 ps at TT, and the driver four sizes
+up did not change them. The clone of 3b6c639 had no such net, since its
+placement differed.
+
+The second patch round now splits the slow registers that no nearer leaf
+net takes, when at least eight of them share a tree net, into groups of at
+most 24 by position, each behind a copy of the driver at the group's
+middle on the driver's own input net (75f6f5a).
+
 Still open
 ----------
 
