@@ -242,13 +242,90 @@ net takes, when at least eight of them share a tree net, into groups of at
 most 24 by position, each behind a copy of the driver at the group's
 middle on the driver's own input net (75f6f5a).
 
+Release run at 944154d
+----------------------
+
+A second clone, of 944154d, took the first clone's databases up to patch
+round 1 and ran ``make signoff RELEASE=1 ROUTE_THREADS=14 ROUTE_CPUS=1-14``
+from there, so that make rebuilt patch round 2, the Vt round, the final
+stage, GDS, views, the 800 MHz revision and both sign-offs. Between
+5b09b04 and 944154d only the patch script (08f83e5, pulled into the first
+clone before its patch rounds), the tree-net split (75f6f5a, read in patch
+round 2 only), the pending list and the records changed, so the stages
+through patch round 1 were built from the same file contents as 944154d.
+
+Patch round 2 split the 47 slow registers into two groups behind copies
+of the driver, moved two other clock pins, buffered 51 nets and added 235
+hold buffers, and its redraw ended clean in 1,090 s::
+
+    post_route_patch_2: 24 slow registers of clknet_3_2_0__055766_ moved to post_route_patch_2_split_1 at (121.8, 40.5)
+    post_route_patch_2: 23 slow registers of clknet_3_2_0__055766_ moved to post_route_patch_2_split_2 at (121.6, 41.0)
+    post_route_patch_2: estimate after the edits
+    worst slack min at fast 10.0
+    post_route_patch_2: after
+    worst slack max -2.4
+    worst slack min at fast 5.3
+    post_route_patch_2: 0 clock pins over 57 ps at TT
+
+The free row gaps near the group middles lay in the middle of the box, so
+both copies stand within 1 um of each other, and each now drives about
+half the registers. The Vt round swapped seven cells, four of them slow-net
+drivers made SLVT, and the final stage read setup +9.8 ps and hold
++5.3 ps with 84,893 cells. At 1.250 ns the base reads setup -30.2 ps (TNS
+-1,062.9 ps) on 118 endpoints, and the 800 MHz round's 90 Vt swaps took it
+to +5.2 ps. Both sign-offs ran side by side with the release bars::
+
+    PASS  slack        36 of 36 items passed, 327 s
+    PASS  clocks       13 of 13 items passed, 1780 s
+    SIGNOFF PASS tsu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+    own checks failed: none
+    SIGNOFF PASS tsu_800: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    own checks failed: none
+
+Lock is not applicable in the clone, which has no locked limits beside
+it. Its ``signoff/tsu.limits.toml`` is the locked file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - first clone, 08f83e5
+     - release run, 944154d
+   * - setup at SS, func
+     - +10.5 ps
+     - +9.8 ps
+   * - hold at FF, func and shift
+     - +8.6 and +3.8 ps
+     - +8.8 and +5.2 ps
+   * - clock-pin slew at TT
+     - 96.4 ps, 46 pins over 60 ps
+     - 55.3 ps
+   * - port-register skew at SS
+     - 32.0 ps
+     - 28.4 ps
+   * - cells
+     - 84,677
+     - 84,893
+   * - verdict
+     - FAIL (clocks, stale pending rows)
+     - PASS
+   * - 800 MHz revision
+     - FAIL (clocks)
+     - PASS, setup +5.2 ps at 1.250 ns
+
+The run took 9 minutes to placement, 11 for the clock tree, 25 for the
+route stage, 26 to 32 for each routed round, and about 30 for each
+sign-off, about 4 hours from synthesis to both sign-offs on this machine.
+
 Still open
 ----------
 
-- No clean run has reached both sign-offs. On this machine each routed
-  round is 40 minutes to more than two hours, and the flow from synthesis to
-  both sign-offs is at least eight hours, longer than a working session.
-- The redraw inside the guides of the incremental global route is the
-  flow's weak step: it did not converge on a repair round that touched about
-  9,000 nets. Moving the hold repair ahead of detailed routing cuts what the
-  rounds touch; fewer routed rounds have not been tried.
+- The release run resumed from the first clone's databases up to patch
+  round 1. One ``make signoff`` from synthesis on a single clean checkout
+  of the release commit has not been run, though its stages through patch
+  round 1 read the same files.
+- The hold buffers of patch round 2 rose from 21 to 235 with the tree-net
+  split, whose new clock nets the round times without wire. Their cause
+  was not traced in this run.
+- The placed block's balancing still puts port registers on tree nets,
+  which the patch round now splits after the fact.

@@ -296,6 +296,26 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, patch round 2; sign-off DRC and LVS pass)
      - 84,287
      - not reported
+   * - clean clone of 5b09b04 on a new machine, patch rounds of 08f83e5
+     - 08f83e5
+     - sign-off of both revisions, SIGNOFF FAIL: clocks (46 pins over 60 ps at TT, worst 96.4 ps) in both, and two stale pending rows in the base
+     - +10.5 (+5.1 at 1.250 ns after the ECO round; -29.5 at 1.250 ns on the base)
+     - 0.0 (-1,027.1 at 1.250 ns on the base, 123 endpoints)
+     - +8.6 at FF (+3.8 shift FF in sign-off)
+     - 0
+     - 0 (router, every round; sign-off DRC and LVS pass)
+     - 84,677
+     - 11,656
+   * - release run, the same databases to patch round 1, make signoff from patch round 2 with the tree-net split
+     - 944154d
+     - sign-off of both revisions, SIGNOFF PASS in both with the release bars, every own check passing
+     - +9.8 (+5.2 at 1.250 ns after the ECO round; -30.2 at 1.250 ns on the base)
+     - 0.0 (-1,062.9 at 1.250 ns on the base, 118 endpoints)
+     - +8.8 at FF, shift +5.2 at FF
+     - 0
+     - 0 (router, patch round 2; sign-off DRC and LVS pass)
+     - 84,893
+     - 11,672
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,

@@ -12,7 +12,7 @@ by timing ECO rounds on the routed base.
 
 ![routed tsu, cells coloured by unit](runs/tsu_layout.png)
 
-The picture is the final block of the fifth pass (runs/fifth-pass.rst),
+The picture is the final block of the release run (runs/clean-run.rst),
 drawn from its DEF by `make picture`. The sixteen macros stand in three columns (slate blue),
 with the two banks back to back in the middle one, and the 25 um channels
 between the columns hold the banks' own logic (white). Cells are coloured by
@@ -23,41 +23,49 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 
 ## Status
 
-Both revisions give SIGNOFF PASS on the databases of the fifth pass
-(runs/fifth-pass.rst), built stage by stage with the scripts of commit
-59f2e7a and signed off with `scripts/signoff.sh tsu` and `scripts/signoff.sh
-tsu_800` at commits 47d2379 and 123c650, which change only the record, the
-pending list and the order of the sign-offs in `make signoff`. Every own
-check passes. Since 1e06367 the slow clock pins move in the second patch
-round instead of a routed stage of their own, and since 3803168 the route
-stage repairs hold on global-route parasitics, which see the clock nets that
-detour round the macro columns (runs/routed-clock-hold.rst). Since 208d1b5
-the routed repair rounds balance the port registers on drawn leaf nets and
-split crowded clock nets instead of moving registers onto tree nets
-(runs/routed-port-balancing.rst). A clean clone of that flow, resumed at
-its second patch round with the scripts of 3b6c639, reached sign-off of
-the base: every check passed but slack, where hold misses by 13.9 ps at FF
-on 3 of 30,949 endpoints behind the round's new slew buffers (signoff/pending).
-Every own check passed. Its 800 MHz revision was not built. This is not yet
-the release: no `make signoff` from a clean checkout has given SIGNOFF PASS
-(runs/clean-run.rst), so release 1.0 is not named.
+Release 1.0 is commit 944154d. Its `make signoff RELEASE=1` gave SIGNOFF
+PASS for both revisions under the release bars, and every own check
+passed (runs/clean-run.rst). That run took the databases up to the first
+patch round from a clean clone of 5b09b04, whose stages up to that point
+read the same files as 944154d, and rebuilt everything after them: the
+second patch round, the Vt round, the final stage, GDS, views, the 800 MHz
+ECO round, both sign-offs and the hand-off folders. One `make signoff` from
+synthesis on a single clean checkout of 944154d has not been run. The
+figures below come from that run's sign-off reports and own checks.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
 | --- | --- | --- | --- |
-| setup met at SS, 5% OCV | +5.1 ps at 1.290 ns (TT +209.6, FF +285.6) | +5.4 ps at 1.250 ns | fifth pass, sign-off of each revision |
-| hold met at SS, TT and FF | SS +12.4, TT +17.1, FF +1.7 ps; shift SS +12.4, TT +8.8, FF +1.7 ps | the base's (met) | fifth pass, sign-off of each revision |
-| port registers within 5% of the period of the mean clock arrival | 34.3 ps at SS against 64.5 ps, 25.1 at TT, 19.9 at FF | the base's tree | fifth pass, sign-off (clocks) |
-| clock-pin slew at most 60 ps at TT | 54.7 ps worst of 14,237 pins | the base's | fifth pass, sign-off (clocks) |
-| slew and capacitance | no pin over, worst slew 314.6 ps at SS against 320 ps | the base's | fifth pass, sign-off (electrical) |
-| SLVT at most 35% of cells | 1.00% of 85,136 cells | 1.14% | fifth pass (slvt-check of each revision) |
-| idle standard-cell power at most 15% of full load | 7.5% (2.027 mW idle, 26.919 mW on the workload) | 7.6% (2.035 mW idle, 26.930 mW) | fifth pass (power-check of each revision) |
-| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 111.9 mW | 2.02% (14.2 mV) at 114.8 mW, workload at 1.250 ns | fifth pass, sign-off (ir) of each revision |
-| outline at most 27,914 um2 | 27,914 um2 (131.868 by 211.680 um), utilization 61.0% routed | the base's | fifth pass, sign-off (size, placement) |
-| eight scan chains within 10% | 1,779 to 1,780 flops per chain, all eight shift in the final netlist | frozen | fifth pass (chain-check, scan-check) |
+| setup met at SS, 5% OCV | +9.8 ps at 1.290 ns (TT +224.0, FF +294.4) | +5.2 ps at 1.250 ns (TT +184.0, FF +254.4) | 944154d, sign-off of each revision |
+| hold met at SS, TT and FF | SS +15.2, TT +17.4, FF +8.8 ps; shift SS +15.2, TT +11.4, FF +5.2 ps | the same | 944154d, sign-off of each revision |
+| port registers within 5% of the period of the mean clock arrival | 28.4 ps against 64.5 ps | the base's tree | 944154d, sign-off (clocks) |
+| clock-pin slew at most 60 ps at TT | 55.3 ps worst of 14,237 pins | the base's | 944154d, sign-off (clocks) |
+| slew and capacitance | no pin over | no pin over | 944154d, sign-off (electrical) |
+| SLVT at most 35% of cells | 1.12% of 84,893 cells | 1.22% | 944154d (slvt-check of each revision) |
+| idle standard-cell power at most 15% of full load | 7.6% (2.033 mW idle, 26.887 mW on the workload) | 7.6% (2.041 mW idle) | 944154d (power-check of each revision) |
+| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 111.9 mW | 2.02% (14.2 mV) at 114.7 mW, workload at 1.250 ns | 944154d, sign-off (ir) of each revision |
+| outline at most 27,914 um2 | 27,914 um2 (131.868 by 211.680 um), utilization 61.0% routed | the base's | 944154d, sign-off (size, placement) |
+| eight scan chains within 10% | 1,779 to 1,780 flops per chain, all eight shift in the final netlist | frozen | 944154d (chain-check, scan-check) |
 | a 16-row product in 16 cycles | 16 cycles | the same RTL | bench run `test=workload` |
-| about 48,000 placed cells (ceiling 96,000) | 62,209 placed, 85,136 routed | 85,136 | second to fifth passes |
-| ECO changes at most 3% of cells, moves at most 2% | | 123 swapped (0.14%), none moved | `tsu_800` round 1 on the fifth pass (eco-limits) |
-| bench, coverage, mutants, equivalence, LVS, DRC | pass | pass | fifth pass, sign-off of each revision |
+| about 48,000 placed cells (ceiling 96,000) | 62,209 placed, 84,893 routed | 84,893 | 944154d |
+| ECO changes at most 3% of cells, moves at most 2% | | 90 swapped (0.11%), none moved | 944154d, `tsu_800` round 1 (eco-limits) |
+| bench, coverage, mutants, equivalence, LVS, DRC | pass | pass | 944154d, sign-off of each revision |
+
+Base at 1.250 ns before the ECO round: setup -30.2 ps, TNS -1,062.9 ps, 118
+endpoints (944154d, the round's log).
+
+### Release notes, 1.0
+
+- The 775 MHz base and the 800 MHz revision both give SIGNOFF PASS with
+  the release bars, with every own check passing (944154d).
+- The patch rounds time the nets that their buffers split on placement
+  parasitics, so hold after the redraw lies within 5 ps of their estimate
+  (08f83e5).
+- The second patch round splits slow register groups that the placed
+  block's balancing left on a tree net (75f6f5a).
+- The 800 MHz revision is one round of 90 Vt swaps on the routed base,
+  with no cell moved and no wire changed.
+- Hand-off folders of both revisions are built by `make signoff` under
+  `build/handoff`.
 
 Closed: the specification and interface, the review table, the RTL with all
 sixteen macros (frozen at fc1a98c), the bench and its model, the RTL
@@ -73,48 +81,28 @@ the own checks for scan shift, four-state reset, assertions, SLVT share,
 utilization, chain balance, idle power, clock insertion and the ECO's limits.
 
 Open:
-- Release 1.0: one `make signoff` from a clean checkout of both revisions.
-  On this machine the flow takes at least eight hours from synthesis to both
-  sign-offs, longer than a working session. The clean run of 47d2379 lost
-  its cache folder between sessions, and repair round 1 of the clean runs of
-  ddce018 and fdbc644 did not converge in its redraw (34,169 and 10,119
-  markers after 105 and 80 minutes). With hold repaired at the route stage
-  (3803168), the fdbc644 clone rebuilt from its route stage and routed
-  clean. With the routed rounds' balancing of 208d1b5 both repair rounds
-  routed clean (2,941 and 2,794 s), hold read -0.3 ps and the latest port
-  register 54.6 ps after the mean after round 2, but setup read -56.8 ps
-  (TNS -3,404.2 ps): a net added by round 2's own setup repair was timed
-  without wire and takes 148.3 ps extracted (runs/routed-port-balancing.rst).
-  Run by hand on that database, the Vt round's setup step took setup to
-  +5.6 ps with nine swaps. Patch round 1 then routed clean and read setup
-  -47.3 ps and hold -31.8 ps at FF, the misses behind its new slew buffers
-  that its second round is built to mend. Patch round 2, the Vt round and
-  the sign-offs of that clone had not run when these figures were written.
-- Hold at FF is met with 1.7 ps, not with room for buffers in the 800 MHz
-  revision, which therefore swaps Vt only. The hold-buffer count (about
-  13,500) comes from the clock tree's depth, the bank branches arriving
-  about 65 ps after the intake branch, and the clock nets that cross a macro
-  column: M6, the only horizontal layer over a column, is full of bus wires,
-  so 63 such nets detour round it and the worst adds 100 ps of wire delay
-  (`make clock-wires`). The tree has not been rebuilt to keep its nets on
-  one side of a column.
+- One `make signoff` from synthesis on a single clean checkout of the
+  release commit. The release run resumed from a clean clone's databases
+  up to the first patch round (runs/clean-run.rst). On this machine the
+  whole flow takes about four hours.
+- The tree-net split of the second patch round raised its hold buffers
+  from 21 to 235, and their cause has not been traced. Hold at FF is met
+  with 5.2 ps in shift and 8.8 ps in func, so the 800 MHz revision still
+  swaps Vt only.
 - The balancing after the clock tree still moves late port registers up
-  onto tree nets, so that four of the operand gate's level-3 nets drive 51
-  to 102 registers, and it leaves leaf buffers that drive only a dummy load
-  of the tree builder. The routed rounds split those nets and remove such
-  buffers, but the tree stage itself has not been changed.
-- Each routed round draws every wire again, 40 to 60 minutes or more,
-  since keeping the untouched wires left the router with markers it could
-  not clear (252 in the patch, 9 in the clock stage after two DRT-1231
-  stops, millions in the repair rounds). Four such rounds follow the route
-  stage, and they are most of the flow's time.
-- A fresh global route of the repaired netlist before detailed routing, to
-  end the detoured guides that the correlation report found (runs/third-pass.rst),
-  was tried once on repair round 1's netlist and was still removing overflow
-  after 55 of 100 extra iterations and two hours (runs/clean-run.rst). The
-  repaired netlist is crowded by its hold buffers, so cutting their number
-  comes first. Detoured clock nets also leave leaf buffers with 110 to 150 ps
-  of delay behind a slow input.
+  onto tree nets, and leaves leaf buffers that drive only a dummy load of
+  the tree builder. The routed rounds split crowded nets and remove such
+  buffers, and the second patch round splits slow register groups on a
+  tree net, but the tree stage itself has not been changed.
+- The hold-buffer count of the route stage comes from the clock tree's
+  depth, the bank branches arriving after the intake branch, and the clock
+  nets that detour round a macro column, since M6, the only horizontal
+  layer over a column, is full of bus wires (`make clock-wires`). The tree
+  has not been rebuilt to keep its nets on one side of a column.
+- Each routed round draws every wire again (18 to 24 minutes of detailed
+  routing on this machine), since keeping the untouched wires left the
+  router with markers it could not clear. Four such rounds follow the
+  route stage.
 - The routed cell count is 77% above the specification's estimate.
 - Mutant survivors with no port-visible effect or out of a short bench's
   reach: a bank clock enable stuck on (power only), bit 16 of the busy
@@ -142,7 +130,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 8dfeb9f, with an empty HOME, the steps took 1,012 s for placement, 89 s for the early sign-off and 23 s for the floorplan checks, with the sources (300 s) and assertions (151 s) beside placement, 18 min 44 s in all; placement alone is most of it |
+| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 944154d, with an empty HOME, on a 15-core machine that was routing at the same time, the steps took 675 s for placement, 106 s for the early sign-off and 44 s for the floorplan checks, with the sources (282 s) and assertions (86 s) beside placement, 13 min 45 s in all |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
@@ -156,13 +144,13 @@ from `$FLOW_HOME/platforms/asap7`.
 The sign-off command is the installed `signoff`; the project writes no check
 of its own where that command measures. Placement runs on `THREADS`
 threads (4 by default), the clock tree and final stages on six pinned
-threads, and routing and the repair stage on ten. The route stage takes
-about 75 minutes, most of it in detailed routing, and each routed repair or
-patch round 40 to 60 minutes or more, since each draws every wire again.
-Synthesis and placement take about 20 minutes, the clock tree about 30, and
-each revision's sign-off about 45. The two sign-offs run side by side only
-where memory and swap reach 64 GB (a swap file can be added for it), so
-`make signoff` takes at least eight hours on this machine (15 cores, 47 GB).
+threads, and routing and the repair stage on ten (the release run used
+fourteen, `ROUTE_THREADS=14 ROUTE_CPUS=1-14`). In the release run's
+clones, synthesis to placement took 9 minutes, the clock tree 11, the route
+stage 25, each routed repair or patch round 26 to 32, and each revision's
+sign-off about 30, so `make signoff` takes about four hours on this machine
+(15 cores, 47 GB). The two sign-offs run side by side only where memory and
+swap reach 64 GB (a swap file of 48 GB was added for it).
 `make signoff RELEASE=1` judges both revisions by the release bars.
 
 `build/` is where every stage writes. It can be a link to a cache folder.
