@@ -317,6 +317,13 @@ The run took 9 minutes to placement, 11 for the clock tree, 25 for the
 route stage, 26 to 32 for each routed round, and about 30 for each
 sign-off, about 4 hours from synthesis to both sign-offs on this machine.
 
+The same databases were then signed off again with ``SIGNOFF_RECORD=1``
+(``scripts/signoff.sh`` of each revision, side by side), which wrote the
+figures of ``runs/signoff.csv`` and passed every other check::
+
+    SIGNOFF PASS tsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS tsu_800: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
 Still open
 ----------
 
