@@ -324,15 +324,146 @@ figures of ``runs/signoff.csv`` and passed every other check::
     SIGNOFF PASS tsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS tsu_800: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
+Clean checkout of 944154d on a slower machine
+---------------------------------------------
+
+The cache folder was gone again at the start of the next session, since
+the machine had been replaced. To close the release's caveat, a clean clone
+of 944154d ran ``make signoff RELEASE=1 ROUTE_THREADS=14 ROUTE_CPUS=1-14``
+from synthesis, with the same thread counts as the release run. This
+machine (15 cores at 2.0 GHz, 47 GB, with a 48 GB swap file) took 1.8 to
+2.5 times as long a stage as the last one: 22 minutes to placement (with
+the landing checks beside it), 28 for the clock tree, 55 for the route
+stage (detailed route 2,030 s against 965 s), and 40 to 52 for each routed
+round. The whole flow with both sign-offs would take about eight and a half
+hours here, more than the session left, so the run was stopped during the
+sign-offs, as described at the end of this section.
+
+The figures differ from the first clone's already at the route stage, the
+first stage that both records give, though both ran the same file contents
+with the same thread counts. Runs repeat
+exactly on one machine at a fixed thread count, but not from one machine to
+the next, so the release run's databases could not be reproduced here bit
+for bit. The flow converged the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - nets touched
+     - detailed route (s)
+     - setup after (ps)
+     - hold at FF after (ps)
+   * - route stage
+     - all
+     - 2,030 (965)
+     - -49.0 (-47.9)
+     - -35.7 (-37.8)
+   * - repair round 1
+     - 3,925 (3,471)
+     - 2,012 (1,098)
+     - -32.0 (-34.5)
+     - -7.6 (-13.5)
+   * - repair round 2
+     - 8,573 (9,083)
+     - 2,377 (1,430)
+     - -10.8 (-6.9)
+     - -6.1 (-1.0)
+   * - patch round 1
+     - 587 (568)
+     - 2,412 (1,380)
+     - +3.6 (+0.2)
+     - +3.9 (-0.7), estimate +4.3 (+4.0)
+   * - patch round 2
+     - 436 (146)
+     - 2,387 (1,200)
+     - -1.1 (+0.1)
+     - +3.1 (+8.6), estimate +10.1 (+10.0)
+
+Figures in parentheses are the first clone's (runs above). Every redraw
+ended with no marker. Patch round 1 again left the result registers of
+``clknet_3_2_0__055766_`` slow (52 pins over 57 ps at TT), and patch round 2
+split them, this time into three groups of 17, and added 248 hold buffers
+(235 in the release run)::
+
+    post_route_patch_2: 17 slow registers of clknet_3_2_0__055766_ moved to post_route_patch_2_split_1 at (119.4, 42.4)
+    post_route_patch_2: 17 slow registers of clknet_3_2_0__055766_ moved to post_route_patch_2_split_2 at (122.4, 40.0)
+    post_route_patch_2: 17 slow registers of clknet_3_2_0__055766_ moved to post_route_patch_2_split_3 at (121.6, 42.1)
+    post_route_patch_2: 46 nets over the limits, 0 clock drivers sized up, 46 nets buffered
+    post_route_patch_2: 248 hold buffers
+
+The routed hold at FF came out 7.0 ps below the estimate, against 1.4 ps in
+the first clone, and no clock pin was left over 57 ps at TT. The Vt round
+then swapped eight cells, six of them slow-net drivers made SLVT, and the
+final stage read setup +5.6 ps and hold +3.1 ps with 85,092 cells and 1.1%
+SLVT (release run: +9.8 and +5.3 ps, 84,893 cells)::
+
+    post_route_vt: 6 drivers of slow nets swapped to SLVT
+    post_route_vt: 0 cells swapped to RVT for hold
+    final: 85092 cells, SLVT 1.1%
+    worst slack max 5.6
+    worst slack min 3.1
+
+Hold buffers of the tree-net split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe on this run's patch round 2 database, with its extraction at FF,
+took the worst min path through each of the 248 buffers and named the clock
+nets at its ends. 178 of them sit on paths launched by the split result
+registers, 162 of those into bank 0's write data registers::
+
+    probe: 248 buffers
+    probe:    89 launch post_route_patch_2_split_1_net
+    probe:    54 launch post_route_patch_2_split_3_net
+    probe:    35 launch post_route_patch_2_split_2_net
+    probe: patch2_hold_4827406 slack 70.1 from operand_stage.result_data[267]_reg/QN (post_route_patch_2_split_1_net) to banks[0].tile_bank.write_data[267]_reg/D (clknet_leaf_59__055807_)
+
+Once routed, those 178 paths hold 45.6 to 112.3 ps at FF (median 70.5 ps)
+against the round's 10 ps aim, and the other 70 buffers' paths 16.9 to
+103.2 ps, so the hold step saw the split registers launch far earlier than
+they do once their clock nets are routed. The split is made before the
+round turns to placement parasitics, so its new clock nets were most likely
+timed with no wire at the hold step. That was not checked on the round's
+own session. The fix to try is to estimate the split nets from placement
+before the hold step, and to count the buffers again. It needs a patch
+round of its own (about an hour here) and was not run.
+
+Stopped
+~~~~~~~
+
+The base's sign-off started beside the views at 01:48 and was stopped
+after 18 minutes, when the time left for the session ran out. By then 22
+items had passed and the clocks item and those after it were still
+running::
+
+    PASS  slack        36 of 36 items passed, 474 s
+    PASS  corners      11 of 11 items passed, 474 s
+    PASS  lvs          7 of 7 items passed, 476 s
+    PASS  drc          3 of 3 items passed, 920 s
+    PASS  ir           2 of 2 items passed, 974 s
+
+The own checks that had ended (scan shift and its bad case, four-state
+reset of the RTL and of the netlist, and its bad case) had passed, and the
+assertion run was still going. The
+800 MHz round had swapped 135 cells to lower Vt and resized one (0.16% of
+the base, none moved), from setup -34.4 ps (TNS -1,718.6 ps) at 1.250 ns
+on this base to +5.0 ps with hold +3.1 ps, and its views were being
+written. Its sign-off had not started. So this run shows that the flow
+reaches the final stage from synthesis with the same outcome on another
+machine, but it is not a signed-off run.
+
 Still open
 ----------
 
 - The release run resumed from the first clone's databases up to patch
   round 1. One ``make signoff`` from synthesis on a single clean checkout
-  of the release commit has not been run, though its stages through patch
-  round 1 read the same files.
-- The hold buffers of patch round 2 rose from 21 to 235 with the tree-net
-  split, whose new clock nets the round times without wire. Their cause
-  was not traced in this run.
+  of the release commit has not been completed. The later run of 944154d
+  on a slower machine followed the same course to the final stage with
+  close figures, but was stopped before sign-off ended, and its databases
+  differ from the release run's.
+- The hold buffers of patch round 2 follow the tree-net split, most of them
+  behind the split result registers, with 45.6 ps or more of hold once
+  routed. Timing the split clock nets on placement parasitics before the
+  hold step has not been tried.
 - The placed block's balancing still puts port registers on tree nets,
   which the patch round now splits after the fact.

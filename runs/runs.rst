@@ -316,6 +316,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, patch round 2; sign-off DRC and LVS pass)
      - 84,893
      - 11,672
+   * - clean checkout of 944154d on a slower machine, make signoff from synthesis, stopped for time
+     - 944154d
+     - final stage, GDS and the base's views (flow's figures; sign-off not finished)
+     - +5.6
+     - 0.0
+     - +3.1 at FF
+     - 0
+     - 0 (router, every round)
+     - 85,092
+     - not reported
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,

@@ -30,8 +30,12 @@ patch round from a clean clone of 5b09b04, whose stages up to that point
 read the same files as 944154d, and rebuilt everything after them: the
 second patch round, the Vt round, the final stage, GDS, views, the 800 MHz
 ECO round, both sign-offs and the hand-off folders. One `make signoff` from
-synthesis on a single clean checkout of 944154d has not been run. The
-figures below come from that run's sign-off reports and own checks.
+synthesis on a single clean checkout of 944154d has not been completed.
+A second one, on a slower machine, repeated the flow's course to the final
+stage and the 800 MHz round with close but not equal figures, and was
+stopped for lack of time while the base's sign-off ran
+(runs/clean-run.rst). The figures below come from the
+release run's sign-off reports and own checks.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
 | --- | --- | --- | --- |
@@ -83,12 +87,22 @@ utilization, chain balance, idle power, clock insertion and the ECO's limits.
 Open:
 - One `make signoff` from synthesis on a single clean checkout of the
   release commit. The release run resumed from a clean clone's databases
-  up to the first patch round (runs/clean-run.rst). On this machine the
-  whole flow takes about four hours.
+  up to the first patch round (runs/clean-run.rst). A full run of 944154d
+  on a slower machine, where the flow takes about eight and a half hours,
+  reached the final stage (setup +5.6 ps, hold at FF +3.1 ps) and 22
+  passing items of the base's sign-off before it was stopped for time. Figures repeat at a fixed
+  thread count on one machine but not across machines, so that run's
+  databases differ from the release run's.
 - The tree-net split of the second patch round raised its hold buffers
-  from 21 to 235, and their cause has not been traced. Hold at FF is met
-  with 5.2 ps in shift and 8.8 ps in func, so the 800 MHz revision still
-  swaps Vt only.
+  from 21 to 235 (248 in the later clean-checkout run). In that run 178 of
+  the 248 sit on paths launched by the split result registers, mostly into
+  bank 0's write data registers, and once routed those paths hold 45.6 to
+  112.3 ps at FF against a 10 ps aim, so the round's hold step saw those
+  registers' clock too early. The split clock nets are made before the
+  round turns to placement parasitics and were most likely timed without
+  wire. Estimating them before the hold step has not been tried. Hold at
+  FF is met with 5.2 ps in shift and 8.8 ps in func, so the 800 MHz
+  revision still swaps Vt only.
 - The balancing after the clock tree still moves late port registers up
   onto tree nets, and leaves leaf buffers that drive only a dummy load of
   the tree builder. The routed rounds split crowded nets and remove such
@@ -130,7 +144,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 944154d, with an empty HOME, on a 15-core machine that was routing at the same time, the steps took 675 s for placement, 106 s for the early sign-off and 44 s for the floorplan checks, with the sources (282 s) and assertions (86 s) beside placement, 13 min 45 s in all |
+| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 944154d, with an empty HOME, on a 15-core machine that was routing at the same time, the steps took 675 s for placement, 106 s for the early sign-off and 44 s for the floorplan checks, with the sources (282 s) and assertions (86 s) beside placement, 13 min 45 s in all. At 595b92f on the slower machine, with the clean-checkout run's synthesis, placement and clock tree beside it, placement took 1,376 s, the early sign-off 124 s and the floorplan checks 35 s, with the sources (413 s) and assertions (264 s) beside placement, 25 min 35 s in all |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
@@ -148,8 +162,11 @@ threads, and routing and the repair stage on ten (the release run used
 fourteen, `ROUTE_THREADS=14 ROUTE_CPUS=1-14`). In the release run's
 clones, synthesis to placement took 9 minutes, the clock tree 11, the route
 stage 25, each routed repair or patch round 26 to 32, and each revision's
-sign-off about 30, so `make signoff` takes about four hours on this machine
-(15 cores, 47 GB). The two sign-offs run side by side only where memory and
+sign-off about 30, so `make signoff` took about four hours on that machine
+(15 cores, 47 GB). On a slower machine of the same size (2.0 GHz), the
+later clean-checkout run took 22 minutes to placement, 28 for the clock
+tree, 55 for the route stage and 40 to 52 for each routed round, which
+puts the whole run at about eight and a half hours. The two sign-offs run side by side only where memory and
 swap reach 64 GB (a swap file of 48 GB was added for it).
 `make signoff RELEASE=1` judges both revisions by the release bars.
 
