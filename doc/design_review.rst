@@ -7,10 +7,10 @@ show. A second review of the plan added cases R2-1 to R2-4. Each row gives
 the failing case, its severity, the fix that the plan now contains, and the
 test or run that covers it. Bench runs are named by their plusargs.
 Every bench run, assertion and sign-off check named below passed in the
-release run of commit 944154d (``runs/clean-run.rst``), where both
-revisions gave SIGNOFF PASS and every own check passed. That run's port
-skew was 28.4 ps at SS against 64.5 ps (DR-10) and its global route had no
-overflow (DR-11).
+clean-checkout run of commit 944154d (``runs/clean-run.rst``), where one
+``make signoff`` built both revisions from synthesis, both gave SIGNOFF
+PASS and every own check passed. That run's port skew was 61.3 ps at SS
+against 64.5 ps (DR-10) and its global route had no overflow (DR-11).
 
 .. list-table::
    :header-rows: 1

@@ -56,11 +56,11 @@ Clocks
      - note
    * - ``clk``
      - 1.290 ns (base), 1.250 ns (800 MHz revision)
-     - 497.3 ps late at SS, 268.0 ps early at FF
+     - 496.6 ps late at SS, 267.8 ps early at FF
      - gated in two levels inside the block
    * - ``pmc_clk``
      - 5 ns
-     - 478.7 ps late at SS, 247.7 ps early at FF
+     - 478.8 ps late at SS, 247.8 ps early at FF
      - delayed by a buffer chain to ``clk``'s port registers
    * - ``test_clk``
      - 10 ns
@@ -69,8 +69,8 @@ Clocks
 
 The insertion delays are the mean clock arrival at the port registers,
 late at SS and early at FF, from the final database with its extracted
-parasitics (``make clock-report`` on the fifth pass, scripts of commit
-59f2e7a, the 775 MHz base). The level above balances its own registers that
+parasitics (``make clock-report`` in the clean-checkout run of commit
+944154d, the 775 MHz base). The level above balances its own registers that
 talk to the block against these means. Both clocks are asynchronous to each
 other in functional mode, and the crossings inside the block are
 synchronized.
@@ -157,9 +157,10 @@ every 5.4 um that also cross the macros and reach their M4 supply bars, M6
 and M7 straps, and the M8 and M9 mesh. The level above joins the M9 straps
 from above. With each macro at 1.2 mW on top of its Liberty power and the
 whole block fed at its M9 pins, the block's own static drop is 1.98%
-(13.8 mV, sign-off of the fifth pass, scripts of commit 59f2e7a, at
-111.9 mW). Of the
-2.5% budget, that leaves 0.52% for the grid above the block.
+(13.8 mV at 112.0 mW) in the 775 MHz base and 2.02% (14.2 mV at
+114.8 mW) in the 800 MHz revision, from sign-off of the clean-checkout run
+of commit 944154d. Of the 2.5% budget, that leaves 0.48% for the grid
+above the block at 800 MHz and 0.52% at 775 MHz.
 
 Rebuilding
 ----------

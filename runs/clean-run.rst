@@ -335,8 +335,8 @@ machine (15 cores at 2.0 GHz, 47 GB, with a 48 GB swap file) took 1.8 to
 2.5 times as long a stage as the last one: 22 minutes to placement (with
 the landing checks beside it), 28 for the clock tree, 55 for the route
 stage (detailed route 2,030 s against 965 s), and 40 to 52 for each routed
-round. The whole flow with both sign-offs would take about eight and a half
-hours here, more than the session left, so the run was stopped during the
+round. The whole flow with both sign-offs would take about seven hours
+here (measured in the next section), more than the session left, so the run was stopped during the
 sign-offs, as described at the end of this section.
 
 The figures differ from the first clone's already at the route stage, the
@@ -428,6 +428,43 @@ own session. The fix to try is to estimate the split nets from placement
 before the hold step, and to count the buffers again. It needs a patch
 round of its own (about an hour here) and was not run.
 
+In the next session the round's own session was repeated up to its hold
+step from the same patch round 1 database, with lines added that print
+the mean early clock arrival at FF of the registers on each split net. The
+shift step that feeds it wrote the same hold list and the same extraction
+as the run's. The split registers stay at 210.6 ps through the switch to
+placement parasitics and the long-net buffers, and the worst hold at FF
+reads -50.4 ps when the hold step begins::
+
+    probe before_src: post_route_patch_2_split_1_net early mean 210.6 over 17
+    probe after_src: post_route_patch_2_split_1_net early mean 210.6 over 17
+    probe after_buffering: post_route_patch_2_split_1_net early mean 210.6 over 17
+    probe: worst slack min at fast -50.4
+
+The same registers read 261.7 to 263.0 ps on the routed patch round 2
+database with its own extraction, and 247.1 to 275.4 ps (mean 266.3 ps)
+on their tree net before the split. So the hold step saw them launch 51 ps
+early, and nothing in the round estimates a net that ``clock_pins.tcl``
+makes. Two ways of estimating the split nets failed:
+
+- ``est::estimate_parasitic_net`` ends the session with signal 11 in
+  ``est::EstimateParasitics::computeAverageCutResistance`` on every net
+  tried that drives register clock pins (a split net, the tree net, a leaf
+  net), and passes on nets between buffers (``clknet_0_clk`` and the split
+  copies' input net).
+- ``estimate_parasitics -placement`` followed by the extracted SPEF again
+  leaves the split nets with no parasitics, since reading the SPEF drops
+  the estimates. On placement parasitics alone, the split registers read
+  222.2 ps and bank 0's write data registers 259.2 ps, against 262 and
+  287 ps routed, so the whole tree is too fast there.
+
+Holding the new connections back until the hold step has run keeps each
+register on its extracted clock, which lies within 15 ps of its routed one
+after the split. A repeat up to the hold step with ``clock_pins.tcl``
+sourced after the hold step put 25 hold buffers instead of 248::
+
+    probe: hold step before the clock-pin edits, 25 hold buffers
+
 Stopped
 ~~~~~~~
 
@@ -452,15 +489,92 @@ written. Its sign-off had not started. So this run shows that the flow
 reaches the final stage from synthesis with the same outcome on another
 machine, but it is not a signed-off run.
 
+Sign-off of the clean checkout
+------------------------------
+
+The machine and its cache folder survived into the next session, so the
+stopped run was started again in the same clone with the same command.
+Make found every stage from synthesis to the 800 MHz views up to date and
+ran only what was left, both sign-offs from the start and the hand-off::
+
+    make[1]: Nothing to be done for 'gds'.
+    make[1]: Nothing to be done for 'views'.
+    make[1]: Nothing to be done for 'eco-views'.
+
+So every database that this run signed off was built by make in this one
+checkout from synthesis, and the sign-offs ran once in full. This time the
+locked limits lay beside the clone, so the lock item ran too. Both
+sign-offs ran side by side with the release bars, in 72 and 74 minutes
+(the clocks item alone took 4,310 s), and every own check passed::
+
+    PASS  slack        36 of 36 items passed, 999 s
+    PASS  clocks       13 of 13 items passed, 4310 s
+    SIGNOFF PASS tsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    own checks failed: none
+    SIGNOFF PASS tsu_800: 31 passed; not applicable: antenna, rebuilt, levels
+    own checks failed: none
+    handoff: tsu_800 in build/handoff/tsu_800, 32 files
+
+The whole run took about seven hours of this machine, five and three
+quarters from synthesis to the 800 MHz revision's views and one and a
+quarter for the sign-offs. Its figures
+stand beside those of the release run, which resumed from another clone's
+databases on a faster machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off and own checks)
+     - release run, 944154d
+     - clean checkout, 944154d
+   * - setup at SS, func
+     - +9.8 ps
+     - +5.6 ps
+   * - hold at SS, TT and FF, func
+     - +15.2, +17.4, +8.8 ps
+     - +15.1, +17.4, +6.9 ps
+   * - hold at SS, TT and FF, shift
+     - +15.2, +11.4, +5.2 ps
+     - +15.1, +5.0, +0.5 ps
+   * - port-register skew at SS
+     - 28.4 ps
+     - 61.3 ps
+   * - clock-pin slew at TT
+     - 55.3 ps
+     - 52.9 ps
+   * - SLVT, base and 800 MHz
+     - 1.12% and 1.22%
+     - 1.07% and 1.23%
+   * - idle share of full load, base
+     - 7.6%
+     - 7.5% (2.031 of 26.974 mW)
+   * - static IR drop, base and 800 MHz
+     - 1.98% and 2.02%
+     - 1.98% and 2.02%
+   * - cells
+     - 84,893
+     - 85,092
+   * - 800 MHz round
+     - 90 Vt swaps, +5.2 ps
+     - 135 cells changed, none moved, +5.0 ps
+
+Two margins are thin in this run. The port registers' farthest clock
+arrival lies 61.3 ps from their mean at SS (``operand_stage.array_c_data[143]_reg``
+at 523.6 ps against a mean of 462.2 ps), within the 64.5 ps of the base
+but only 1.2 ps inside the 62.5 ps of the 800 MHz revision, which keeps
+the base's tree. The release run's tree gave 28.4 ps, so the placed
+block's balancing, which differs from machine to machine, decides this
+figure. Hold in shift mode at FF is met by 0.5 ps, from
+``pmc_port.held_count[24]_reg`` to ``pmc_port.pmc_busy_count[24]_reg``,
+where the one tester clock reaches the ``pmc_clk`` port register through
+its delay chain (arrival 290.7 ps against 290.2 ps required).
+
 Still open
 ----------
 
-- The release run resumed from the first clone's databases up to patch
-  round 1. One ``make signoff`` from synthesis on a single clean checkout
-  of the release commit has not been completed. The later run of 944154d
-  on a slower machine followed the same course to the final stage with
-  close figures, but was stopped before sign-off ended, and its databases
-  differ from the release run's.
+- Port skew in the clean-checkout run is 61.3 ps at SS, 1.2 ps inside the
+  800 MHz revision's limit. The repair rounds left 43 late port registers
+  with no leaf net in reach, and nothing after them aims at the spread.
 - The hold buffers of patch round 2 follow the tree-net split, most of them
   behind the split result registers, with 45.6 ps or more of hold once
   routed. Timing the split clock nets on placement parasitics before the

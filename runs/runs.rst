@@ -326,6 +326,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, every round)
      - 85,092
      - not reported
+   * - the same checkout, make signoff started again after the stop, every stage up to date, both sign-offs in full
+     - 944154d
+     - sign-off of both revisions, SIGNOFF PASS in both with the release bars, every own check passing
+     - +5.6 (+5.0 at 1.250 ns after the ECO round; -34.4 at 1.250 ns on the base)
+     - 0.0 (-1,718.6 at 1.250 ns on the base, 166 endpoints)
+     - +6.9 at FF, shift +0.5 at FF
+     - 0
+     - 0 (router, every round; sign-off DRC and LVS pass)
+     - 85,092
+     - 11,686
 
 Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,

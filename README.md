@@ -12,7 +12,8 @@ by timing ECO rounds on the routed base.
 
 ![routed tsu, cells coloured by unit](runs/tsu_layout.png)
 
-The picture is the final block of the release run (runs/clean-run.rst),
+The picture is the final block of the clean-checkout run of 944154d
+(runs/clean-run.rst),
 drawn from its DEF by `make picture`. The sixteen macros stand in three columns (slate blue),
 with the two banks back to back in the middle one, and the 25 um channels
 between the columns hold the banks' own logic (white). Cells are coloured by
@@ -23,51 +24,51 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 
 ## Status
 
-Release 1.0 is commit 944154d. Its `make signoff RELEASE=1` gave SIGNOFF
-PASS for both revisions under the release bars, and every own check
-passed (runs/clean-run.rst). That run took the databases up to the first
-patch round from a clean clone of 5b09b04, whose stages up to that point
-read the same files as 944154d, and rebuilt everything after them: the
-second patch round, the Vt round, the final stage, GDS, views, the 800 MHz
-ECO round, both sign-offs and the hand-off folders. One `make signoff` from
-synthesis on a single clean checkout of 944154d has not been completed.
-A second one, on a slower machine, repeated the flow's course to the final
-stage and the 800 MHz round with close but not equal figures, and was
-stopped for lack of time while the base's sign-off ran
-(runs/clean-run.rst). The figures below come from the
-release run's sign-off reports and own checks.
+Release 1.0 is commit 944154d. One `make signoff RELEASE=1` on a single
+clean checkout of 944154d built both revisions from synthesis, the 800 MHz
+ECO round included, and gave SIGNOFF PASS for both under the release bars,
+with every own check passing (runs/clean-run.rst, "Sign-off of the clean
+checkout"). The run was stopped once during its sign-offs, when a working
+session ended, and make was started again in the same checkout. It found
+every stage up to date and ran both sign-offs in full and the hand-off.
+The figures below come from that run. An earlier release run, which took
+another clone's databases up to the first patch round on a faster machine,
+also passed, with figures kept in the same record. Figures repeat at a
+fixed thread count on one machine but not across machines.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
 | --- | --- | --- | --- |
-| setup met at SS, 5% OCV | +9.8 ps at 1.290 ns (TT +224.0, FF +294.4) | +5.2 ps at 1.250 ns (TT +184.0, FF +254.4) | 944154d, sign-off of each revision |
-| hold met at SS, TT and FF | SS +15.2, TT +17.4, FF +8.8 ps; shift SS +15.2, TT +11.4, FF +5.2 ps | the same | 944154d, sign-off of each revision |
-| port registers within 5% of the period of the mean clock arrival | 28.4 ps against 64.5 ps | the base's tree | 944154d, sign-off (clocks) |
-| clock-pin slew at most 60 ps at TT | 55.3 ps worst of 14,237 pins | the base's | 944154d, sign-off (clocks) |
+| setup met at SS, 5% OCV | +5.6 ps at 1.290 ns (TT +209.1, FF +285.5) | +5.0 ps at 1.250 ns (TT +169.1, FF +245.5) | 944154d, sign-off of each revision |
+| hold met at SS, TT and FF | SS +15.1, TT +17.4, FF +6.9 ps; shift SS +15.1, TT +5.0, FF +0.5 ps | the same | 944154d, sign-off of each revision |
+| port registers within 5% of the period of the mean clock arrival | 61.3 ps against 64.5 ps | 61.3 ps against 62.5 ps (the base's tree) | 944154d, sign-off (clocks) |
+| clock-pin slew at most 60 ps at TT | 52.9 ps worst of 14,237 pins | the base's | 944154d, sign-off (clocks) |
 | slew and capacitance | no pin over | no pin over | 944154d, sign-off (electrical) |
-| SLVT at most 35% of cells | 1.12% of 84,893 cells | 1.22% | 944154d (slvt-check of each revision) |
-| idle standard-cell power at most 15% of full load | 7.6% (2.033 mW idle, 26.887 mW on the workload) | 7.6% (2.041 mW idle) | 944154d (power-check of each revision) |
-| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 111.9 mW | 2.02% (14.2 mV) at 114.7 mW, workload at 1.250 ns | 944154d, sign-off (ir) of each revision |
+| SLVT at most 35% of cells | 1.07% of 85,092 cells | 1.23% | 944154d (slvt-check of each revision) |
+| idle standard-cell power at most 15% of full load | 7.5% (2.031 mW idle, 26.974 mW on the workload) | 7.6% (2.039 mW idle, 26.984 mW) | 944154d (power-check of each revision) |
+| static IR drop at most 2.5% per rail | 1.98% (13.8 mV) at 112.0 mW | 2.02% (14.2 mV) at 114.8 mW, workload at 1.250 ns | 944154d, sign-off (ir) of each revision |
 | outline at most 27,914 um2 | 27,914 um2 (131.868 by 211.680 um), utilization 61.0% routed | the base's | 944154d, sign-off (size, placement) |
 | eight scan chains within 10% | 1,779 to 1,780 flops per chain, all eight shift in the final netlist | frozen | 944154d (chain-check, scan-check) |
 | a 16-row product in 16 cycles | 16 cycles | the same RTL | bench run `test=workload` |
-| about 48,000 placed cells (ceiling 96,000) | 62,209 placed, 84,893 routed | 84,893 | 944154d |
-| ECO changes at most 3% of cells, moves at most 2% | | 90 swapped (0.11%), none moved | 944154d, `tsu_800` round 1 (eco-limits) |
+| about 48,000 placed cells (ceiling 96,000) | 62,209 placed, 85,092 routed | 85,092 | 944154d |
+| ECO changes at most 3% of cells, moves at most 2% | | 135 swapped or resized (0.16%), none moved, no net rerouted | 944154d, `tsu_800` round 1 (sign-off goals, eco-limits) |
 | bench, coverage, mutants, equivalence, LVS, DRC | pass | pass | 944154d, sign-off of each revision |
 
-Base at 1.250 ns before the ECO round: setup -30.2 ps, TNS -1,062.9 ps, 118
+Base at 1.250 ns before the ECO round: setup -34.4 ps, TNS -1,718.6 ps, 166
 endpoints (944154d, the round's log).
 
 ### Release notes, 1.0
 
 - The 775 MHz base and the 800 MHz revision both give SIGNOFF PASS with
-  the release bars, with every own check passing (944154d).
+  the release bars from one `make signoff` on a clean checkout, with every
+  own check passing (944154d).
 - The patch rounds time the nets that their buffers split on placement
-  parasitics, so hold after the redraw lies within 5 ps of their estimate
-  (08f83e5).
+  parasitics, so hold after the redraw lies within 5 to 7 ps of their
+  estimate (08f83e5).
 - The second patch round splits slow register groups that the placed
   block's balancing left on a tree net (75f6f5a).
-- The 800 MHz revision is one round of 90 Vt swaps on the routed base,
-  with no cell moved and no wire changed.
+- The 800 MHz revision is one round of Vt swaps on the routed base (135
+  cells changed in the clean-checkout run), with no cell moved and no wire
+  changed.
 - Hand-off folders of both revisions are built by `make signoff` under
   `build/handoff`.
 
@@ -85,14 +86,15 @@ the own checks for scan shift, four-state reset, assertions, SLVT share,
 utilization, chain balance, idle power, clock insertion and the ECO's limits.
 
 Open:
-- One `make signoff` from synthesis on a single clean checkout of the
-  release commit. The release run resumed from a clean clone's databases
-  up to the first patch round (runs/clean-run.rst). A full run of 944154d
-  on a slower machine, where the flow takes about eight and a half hours,
-  reached the final stage (setup +5.6 ps, hold at FF +3.1 ps) and 22
-  passing items of the base's sign-off before it was stopped for time. Figures repeat at a fixed
-  thread count on one machine but not across machines, so that run's
-  databases differ from the release run's.
+- Port skew has little margin in the clean-checkout run: 61.3 ps at SS,
+  only 1.2 ps inside the 800 MHz revision's 62.5 ps (release run 28.4 ps).
+  The tree stage brought the port registers within 25 ps of the mean, but
+  once routed 93 of them arrived late, and the repair rounds' balancing
+  found no nearer leaf net for 43 of them. Figures of this kind differ from
+  machine to machine, and no stage aims at the port registers' spread
+  after the repair rounds.
+- Hold in shift mode at FF is met by 0.5 ps in the clean-checkout run, on
+  the held busy count into the `pmc_clk` port register.
 - The tree-net split of the second patch round raised its hold buffers
   from 21 to 235 (248 in the later clean-checkout run). In that run 178 of
   the 248 sit on paths launched by the split result registers, mostly into
@@ -164,9 +166,9 @@ clones, synthesis to placement took 9 minutes, the clock tree 11, the route
 stage 25, each routed repair or patch round 26 to 32, and each revision's
 sign-off about 30, so `make signoff` took about four hours on that machine
 (15 cores, 47 GB). On a slower machine of the same size (2.0 GHz), the
-later clean-checkout run took 22 minutes to placement, 28 for the clock
-tree, 55 for the route stage and 40 to 52 for each routed round, which
-puts the whole run at about eight and a half hours. The two sign-offs run side by side only where memory and
+clean-checkout run took 22 minutes to placement, 28 for the clock
+tree, 55 for the route stage, 40 to 52 for each routed round and 74 for
+the two sign-offs side by side, about seven hours in all. The two sign-offs run side by side only where memory and
 swap reach 64 GB (a swap file of 48 GB was added for it).
 `make signoff RELEASE=1` judges both revisions by the release bars.
 
