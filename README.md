@@ -96,15 +96,16 @@ Open:
 - Hold in shift mode at FF is met by 0.5 ps in the clean-checkout run, on
   the held busy count into the `pmc_clk` port register.
 - The tree-net split of the second patch round raised its hold buffers
-  from 21 to 235 (248 in the later clean-checkout run). In that run 178 of
-  the 248 sit on paths launched by the split result registers, mostly into
+  from 21 to 235 (248 in the clean-checkout run). In that run 178 of the
+  248 sit on paths launched by the split result registers, mostly into
   bank 0's write data registers, and once routed those paths hold 45.6 to
-  112.3 ps at FF against a 10 ps aim, so the round's hold step saw those
-  registers' clock too early. The split clock nets are made before the
-  round turns to placement parasitics and were most likely timed without
-  wire. Estimating them before the hold step has not been tried. Hold at
-  FF is met with 5.2 ps in shift and 8.8 ps in func, so the 800 MHz
-  revision still swaps Vt only.
+  112.3 ps at FF against a 10 ps aim. The round's own session shows why:
+  the split clock nets have no wire at the hold step, so the split
+  registers read 210.6 ps at FF against 262 ps once routed. Connecting
+  them only after the hold step put 25 buffers in a repeat up to that step
+  (runs/clean-run.rst); a routed round of it has not been run. Hold at FF
+  is met with 0.5 ps in shift and 6.9 ps in func, and the 800 MHz revision
+  swaps Vt only.
 - The balancing after the clock tree still moves late port registers up
   onto tree nets, and leaves leaf buffers that drive only a dummy load of
   the tree builder. The routed rounds split crowded nets and remove such
