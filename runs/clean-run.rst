@@ -319,7 +319,8 @@ sign-off, about 4 hours from synthesis to both sign-offs on this machine.
 
 The same databases were then signed off again with ``SIGNOFF_RECORD=1``
 (``scripts/signoff.sh`` of each revision, side by side), which wrote the
-figures of ``runs/signoff.csv`` and passed every other check::
+figures then kept in ``runs/signoff.csv`` (since replaced by those of the
+clean-checkout run below) and passed every other check::
 
     SIGNOFF PASS tsu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS tsu_800: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
@@ -557,6 +558,13 @@ databases on a faster machine:
    * - 800 MHz round
      - 90 Vt swaps, +5.2 ps
      - 135 cells changed, none moved, +5.0 ps
+
+The same databases were then signed off again with ``SIGNOFF_RECORD=1``,
+side by side, which wrote this run's figures into ``runs/signoff.csv`` and
+passed every other check::
+
+    SIGNOFF PASS tsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS tsu_800: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 Two margins are thin in this run. The port registers' farthest clock
 arrival lies 61.3 ps from their mean at SS (``operand_stage.array_c_data[143]_reg``
