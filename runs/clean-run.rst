@@ -466,6 +466,8 @@ sourced after the hold step put 25 hold buffers instead of 248::
 
     probe: hold step before the clock-pin edits, 25 hold buffers
 
+A routed trial of that order follows in its own section below.
+
 Stopped
 ~~~~~~~
 
@@ -577,6 +579,69 @@ figure. Hold in shift mode at FF is met by 0.5 ps, from
 where the one tester clock reaches the ``pmc_clk`` port register through
 its delay chain (arrival 290.7 ps against 290.2 ps required).
 
+Patch round 2 with its clock-pin connections after the hold step
+----------------------------------------------------------------
+
+A copy of the clean checkout's patch round 1 database went through patch
+round 2, the Vt round and the final stage again, in a folder of its own,
+with one change to the round: ``clock_pins.tcl`` chose the moves, the
+split groups and the copies' places as before, but kept the new
+connections in a list that the round made only after its hold step, so
+that the hold step timed every register on its extracted clock. The shift
+step gave the same hold list and extraction as the clean checkout's, and
+the round ran with the same 14 threads. The main branch was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - patch round 2 as released
+     - connections after the hold step
+   * - hold buffers
+     - 248
+     - 28
+   * - nets touched
+     - 436
+     - 146
+   * - after the redraw, setup and hold at FF
+     - -1.1 and +3.1 ps
+     - -6.8 and -8.5 ps
+   * - Vt round, cells swapped
+     - 8
+     - 32 (26 for setup, 2 to RVT for hold)
+   * - final stage, setup and hold
+     - +5.6 and +3.1 ps
+     - +6.2 and -0.8 ps
+   * - cells
+     - 85,092
+     - 84,872
+
+The worst hold path after the redraw ran from a split register to the
+next register of its scan chain, which stayed on the tree net, so the two
+clocks no longer share the tree net's driver and the reconvergence credit
+fell to 26.2 ps::
+
+       0.0  266.0 ^ operand_stage.result_data[260]_reg/CLK (SDFHx1_ASAP7_75t_L)
+       0.5  314.1 v operand_stage.result_data[264]_reg/SI (SDFHx1_ASAP7_75t_L)
+     -26.2  319.4   clock reconvergence pessimism
+              -8.5   slack (VIOLATED)
+
+The Vt round mended those, and the final stage's one miss is an input of
+the result port into a port register that arrives 78.5 ps after the
+input's reference at FF, with five hold buffers on the path already::
+
+       3.0  250.3 v array_result_data[336] (in)
+     325.9  325.9   clock network delay (propagated)
+              -0.8   slack (VIOLATED)
+
+So timing the hold step before the clock-pin edits removes nine tenths of
+the buffers but is blind to the clock paths that the split takes apart,
+and the release's order stays. Both views are needed: the edits timed with
+a wire on each split net. That waits on an estimate of those nets that
+does not stop the session (``est::estimate_parasitic_net`` does), for
+instance a SPEF of the split nets from placement read beside the
+extraction.
+
 Still open
 ----------
 
@@ -584,8 +649,9 @@ Still open
   800 MHz revision's limit. The repair rounds left 43 late port registers
   with no leaf net in reach, and nothing after them aims at the spread.
 - The hold buffers of patch round 2 follow the tree-net split, most of them
-  behind the split result registers, with 45.6 ps or more of hold once
-  routed. Timing the split clock nets on placement parasitics before the
-  hold step has not been tried.
+  behind the split result registers, whose nets have no wire at the hold
+  step. Connecting them after the hold step left 28 buffers but a 0.8 ps
+  hold miss at the final stage. Estimating the split nets during the round
+  has not worked yet.
 - The placed block's balancing still puts port registers on tree nets,
   which the patch round now splits after the fact.

@@ -101,11 +101,14 @@ Open:
   bank 0's write data registers, and once routed those paths hold 45.6 to
   112.3 ps at FF against a 10 ps aim. The round's own session shows why:
   the split clock nets have no wire at the hold step, so the split
-  registers read 210.6 ps at FF against 262 ps once routed. Connecting
-  them only after the hold step put 25 buffers in a repeat up to that step
-  (runs/clean-run.rst); a routed round of it has not been run. Hold at FF
-  is met with 0.5 ps in shift and 6.9 ps in func, and the 800 MHz revision
-  swaps Vt only.
+  registers read 210.6 ps at FF against 262 ps once routed. A trial
+  from the same patch round 1 database that made the connections only
+  after the hold step put 28 buffers, and reached the final stage with
+  setup +6.2 ps but hold -0.8 ps at FF, since the hold step could not see
+  the clock paths that the split takes apart (runs/clean-run.rst). The
+  released order stays, and the split nets still need an estimate during
+  the round. Hold at FF is met with 0.5 ps in shift and 6.9 ps in func,
+  and the 800 MHz revision swaps Vt only.
 - The balancing after the clock tree still moves late port registers up
   onto tree nets, and leaves leaf buffers that drive only a dummy load of
   the tree builder. The routed rounds split crowded nets and remove such
