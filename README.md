@@ -120,7 +120,7 @@ Open:
   layer over a column, is full of bus wires (`make clock-wires`). The tree
   has not been rebuilt to keep its nets on one side of a column.
 - Each routed round draws every wire again (18 to 24 minutes of detailed
-  routing on this machine), since keeping the untouched wires left the
+  routing on the faster machine, 33 to 40 on the slower one), since keeping the untouched wires left the
   router with markers it could not clear. Four such rounds follow the
   route stage.
 - The routed cell count is 77% above the specification's estimate.
