@@ -35,7 +35,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Budgets from the mean clock arrival at the port registers
+# Budgets from the clock pin of the register nearest the mean clock arrival, over every register of the clock
+# with the macros left out
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set pmc_side [at_mean_arrival pmc_clk]

@@ -26,7 +26,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# Budgets from the mean clock arrival, 3 ns on every port
+# Budgets of 3 ns on every port, from the clock pin of the register nearest the mean clock arrival
 source /opt/signoff/sdc.tcl
 set tester_side [at_mean_arrival test_clk]
 set inputs [all_inputs -no_clocks]

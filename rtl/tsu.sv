@@ -46,10 +46,10 @@ module tsu
   localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
 
   logic         reset;
-  logic         scheduler_enable;
-  logic [1:0]   bank_enable;
-  logic         operand_enable;
-  logic         store_enable;
+  logic         scheduler_open;
+  logic [1:0]   bank_open;
+  logic         operand_open;
+  logic         store_open;
   logic         intake_clock;
   logic         scheduler_clock;
   logic [1:0]   bank_clock;
@@ -58,7 +58,7 @@ module tsu
 
   logic [1:0]   rename_valid;
   uop_t [1:0]   rename_uop;
-  logic         rename_advance;
+  logic [1:0]   rename_go;
   logic [39:0]  config_rows;
   logic [55:0]  config_bytes;
   logic         busy;
@@ -67,7 +67,7 @@ module tsu
   logic [COUNT_WIDTH-1:0] queue_free;
   logic [1:0]   push_valid;
   logic [47:0]  push_entry;
-  logic         push_space;
+  logic [1:0]   push_space;
   logic [1:0]   insert_valid;
   entry_t [1:0] insert_entry;
   logic         clear_all;
@@ -163,10 +163,10 @@ module tsu
     .load_active      (!load_empty || push_valid != 2'b00),
     .write_active     (write_valid),
     .store_active     (!store_empty),
-    .scheduler_enable (scheduler_enable),
-    .bank_enable      (bank_enable),
-    .operand_enable   (operand_enable),
-    .store_enable     (store_enable)
+    .scheduler_open   (scheduler_open),
+    .bank_open        (bank_open),
+    .operand_open     (operand_open),
+    .store_open       (store_open)
   );
 
   // The intake and arrival-port gate stays open in functional operation. It
@@ -180,7 +180,7 @@ module tsu
 
   tsu_clock_gate scheduler_gate (
     .clock       (clk),
-    .enable      (scheduler_enable),
+    .enable      (scheduler_open),
     .test_enable (scan_en),
     .gated_clock (scheduler_clock)
   );
@@ -188,7 +188,7 @@ module tsu
   for (genvar bank = 0; bank < 2; bank++) begin : bank_gates
     tsu_clock_gate gate (
       .clock       (clk),
-      .enable      (bank_enable[bank]),
+      .enable      (bank_open[bank]),
       .test_enable (scan_en),
       .gated_clock (bank_clock[bank])
     );
@@ -196,14 +196,14 @@ module tsu
 
   tsu_clock_gate operand_gate (
     .clock       (clk),
-    .enable      (operand_enable),
+    .enable      (operand_open),
     .test_enable (scan_en),
     .gated_clock (operand_clock)
   );
 
   tsu_clock_gate store_gate (
     .clock       (clk),
-    .enable      (store_enable),
+    .enable      (store_open),
     .test_enable (scan_en),
     .gated_clock (store_clock)
   );
@@ -217,7 +217,7 @@ module tsu
     .uop_ready      (uop_ready),
     .rename_valid   (rename_valid),
     .rename_uop     (rename_uop),
-    .rename_advance (rename_advance),
+    .rename_go      (rename_go),
     .config_rows    (config_rows),
     .config_bytes   (config_bytes),
     .rob_valid      (rob_valid),
@@ -232,7 +232,7 @@ module tsu
     .reset            (reset),
     .rename_valid     (rename_valid),
     .rename_uop       (rename_uop),
-    .rename_advance   (rename_advance),
+    .rename_go        (rename_go),
     .config_rows      (config_rows),
     .config_bytes     (config_bytes),
     .queue_free       (queue_free),

@@ -1,6 +1,7 @@
-// Internal reset and the enable flops of the root clock gates. Each enable is
-// formed a cycle ahead from work that can reach its region in the next cycle,
-// and is forced on while the reset is asserted so that every flop sees it.
+// Internal reset and the enables of the root clock gates. Each enable flop is
+// loaded a cycle ahead from work that can reach its region in the next cycle.
+// Every gate is held open while the reset is asserted, from the first cycle
+// of the internal reset, so gated flops take it on the same edge as the rest.
 
 module tsu_clock_control (
   input  logic        clock,
@@ -17,14 +18,18 @@ module tsu_clock_control (
   input  logic        load_active,
   input  logic [1:0]  write_active,
   input  logic        store_active,
-  output logic        scheduler_enable,
-  output logic [1:0]  bank_enable,
-  output logic        operand_enable,
-  output logic        store_enable
+  output logic        scheduler_open,
+  output logic [1:0]  bank_open,
+  output logic        operand_open,
+  output logic        store_open
 );
 
   logic [1:0] results_in_flight;
   logic       enable_reset_n;
+  logic       scheduler_enable;
+  logic [1:0] bank_enable;
+  logic       operand_enable;
+  logic       store_enable;
 
   // internal reset
   always_ff @(posedge clock) begin
@@ -44,6 +49,8 @@ module tsu_clock_control (
   assign results_in_flight[1] = (tag_busy & tag_bank) != 32'd0;
 
   // enable flops
+  // A flop forced on by enable_reset_n opens its gate a cycle after the other
+  // flops see the reset, so the gate enables also take enable_reset_n itself.
   always_ff @(posedge clock) begin
     if (!enable_reset_n) begin
       scheduler_enable <= 1'b1;
@@ -59,5 +66,11 @@ module tsu_clock_control (
       store_enable <= queue_has_store || insert_store != 2'b00 || store_active;
     end
   end
+
+  // gate enables
+  assign scheduler_open = scheduler_enable || !enable_reset_n;
+  assign bank_open = bank_enable | {2{!enable_reset_n}};
+  assign operand_open = operand_enable || !enable_reset_n;
+  assign store_open = store_enable || !enable_reset_n;
 
 endmodule

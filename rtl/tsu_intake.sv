@@ -14,7 +14,7 @@ module tsu_intake
   output logic         uop_ready,
   output logic [1:0]   rename_valid,
   output uop_t [1:0]   rename_uop,
-  input  logic         rename_advance,
+  input  logic [1:0]   rename_go,
   output logic [39:0]  config_rows,
   output logic [55:0]  config_bytes,
   input  logic [1:0]   rob_valid,
@@ -171,13 +171,14 @@ module tsu_intake
   // take
   // Nothing is taken while we drain. The slot after a packet's last beat
   // waits in the skid buffer until the configuration has been applied.
-  assign room = rename_valid == 2'b00 || rename_advance;
+  assign room = (rename_valid & ~rename_go) == 2'b00;
   assign inject = draining && outstanding == 9'd0 && room;
   assign take[0] = room && !draining && head_valid[0];
   assign take[1] = room && !draining && head_valid[1] && !closing[0];
   assign passed = take & operation;
 
   // rename register
+  // Slot 0 can leave rename without slot 1, which then waits alone in its lane.
   always_ff @(posedge clock) begin
     if (reset) begin
       rename_valid <= 2'b00;
@@ -185,6 +186,8 @@ module tsu_intake
       rename_valid <= 2'b01;
     end else if (room) begin
       rename_valid <= passed;
+    end else begin
+      rename_valid <= rename_valid & ~rename_go;
     end
   end
 

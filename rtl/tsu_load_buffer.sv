@@ -14,7 +14,7 @@ module tsu_load_buffer #(
   output logic                    l1_load_credit,
   input  logic [1:0]              push_valid,
   input  logic [2*LOAD_ENTRY-1:0] push_entry,
-  output logic                    push_space,
+  output logic [1:0]              push_space,
   output logic                    write_valid,
   output logic [7:0]              write_prow,
   output logic [511:0]            write_data,
@@ -143,12 +143,13 @@ module tsu_load_buffer #(
       destination_write <= '0;
       destination_read <= '0;
       destinations <= '0;
-      push_space <= 1'b1;
+      push_space <= 2'b11;
     end else begin
       destination_write <= destination_write + 4'(push_count);
       destination_read <= destination_read + 4'(write_grant);
       destinations <= destinations_next;
-      push_space <= destinations_next <= 5'(DESTINATIONS - 2);
+      push_space[0] <= destinations_next <= 5'(DESTINATIONS - 1);
+      push_space[1] <= destinations_next <= 5'(DESTINATIONS - 2);
     end
   end
 

@@ -4,7 +4,8 @@
 // it while it is mapped, while an in-flight micro-op reads or writes one of its
 // rows, and, for the C tile that an A/C instruction replaces, from the first
 // row's rename to the last row's. Both slots are renamed in one cycle, slot 1
-// seeing the map as slot 0 leaves it.
+// seeing the map as slot 0 leaves it, and slot 0 leaves alone when only slot 1
+// lacks a tile, queue entries or a load destination.
 
 module tsu_rename
   import tsu_pkg::*;
@@ -15,11 +16,11 @@ module tsu_rename
   input  logic                   reset,
   input  logic [1:0]             rename_valid,
   input  uop_t [1:0]             rename_uop,
-  output logic                   rename_advance,
+  output logic [1:0]             rename_go,
   input  logic [39:0]            config_rows,
   input  logic [55:0]            config_bytes,
   input  logic [COUNT_WIDTH-1:0] queue_free,
-  input  logic                   push_space,
+  input  logic [1:0]             push_space,
   output logic [1:0]             push_valid,
   output logic [47:0]            push_entry,
   output logic [1:0]             insert_valid,
@@ -67,6 +68,9 @@ module tsu_rename
   logic [COUNT_WIDTH-1:0] queue_need;
   logic              queue_ok;
   logic              load_ok;
+  logic              first_bank_ok;
+  logic [COUNT_WIDTH-1:0] first_queue_need;
+  logic              first_ok;
   logic              apply;
 
   logic [3:0]        current [2];
@@ -78,7 +82,8 @@ module tsu_rename
   logic [3:0]        destination_tile [2];
   logic [1:0]        row_inside;
   logic [6:0]        row_bytes [2];
-  logic signed [3:0] change_next [16];
+  logic signed [3:0] change_first [16];
+  logic signed [3:0] change_both [16];
 
   // lane decode
   for (genvar lane = 0; lane < 2; lane++) begin : lane_decode
@@ -134,14 +139,21 @@ module tsu_rename
 
   // stall
   // The queue must also hold the entries in the insert register, which land
-  // in this cycle.
+  // in this cycle. Slot 0 goes when its own needs are met, and slot 1 only
+  // when the needs of both are, so slot 1 never passes slot 0.
   assign banks_ok = (bank_need[0] == 2'd0 || (bank_need[0] == 2'd1 && has_one[0]) || has_two[0])
                  && (bank_need[1] == 2'd0 || (bank_need[1] == 2'd1 && has_one[1]) || has_two[1]);
   assign queue_need = COUNT_WIDTH'(queued[0]) + COUNT_WIDTH'(queued[1]) + COUNT_WIDTH'(insert_valid[0]) + COUNT_WIDTH'(insert_valid[1]);
   assign queue_ok = queue_free >= queue_need;
-  assign load_ok = is_load == 2'b00 || push_space;
-  assign rename_advance = rename_valid != 2'b00 && banks_ok && queue_ok && load_ok;
-  assign apply = rename_advance && is_config[0] && !rename_uop[0].fault;
+  assign load_ok = is_load == 2'b00 || (is_load != 2'b11 && push_space[0]) || push_space[1];
+
+  assign first_bank_ok = !allocates[0] || has_one[rename_uop[0].tile[2]];
+  assign first_queue_need = COUNT_WIDTH'(queued[0]) + COUNT_WIDTH'(insert_valid[0]) + COUNT_WIDTH'(insert_valid[1]);
+  assign first_ok = first_bank_ok && queue_free >= first_queue_need && (!is_load[0] || push_space[0]);
+
+  assign rename_go[0] = rename_valid[0] && first_ok;
+  assign rename_go[1] = rename_valid[1] && banks_ok && queue_ok && load_ok;
+  assign apply = rename_go[0] && is_config[0] && !rename_uop[0].fault;
 
   // map lookups, slot 1 after slot 0
   assign new_tile[0] = first_free[rename_uop[0].tile[2]];
@@ -163,35 +175,41 @@ module tsu_rename
 
   // reference changes
   // Each lane touches at most four distinct tiles: the A source, the tile
-  // mapped now, a new tile and the held C tile.
+  // mapped now, a new tile and the held C tile. The sums for slot 0 alone and
+  // for both slots are both formed, and the stall picks one at the register.
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      change_next[p] = 4'sd0;
+      logic signed [3:0] change_next;
+      change_next = 4'sd0;
       for (int lane = 0; lane < 2; lane++) begin
         if (is_ac[lane] && source_tile_a[lane] == 4'(p)) begin
-          change_next[p] = change_next[p] + 4'sd1;
+          change_next = change_next + 4'sd1;
         end
         if (current[lane] == 4'(p)) begin
           if (is_store[lane] || is_b[lane]) begin
-            change_next[p] = change_next[p] + 4'sd1;
+            change_next = change_next + 4'sd1;
           end
           if ((is_load[lane] || is_ac[lane]) && !rename_uop[lane].first) begin
-            change_next[p] = change_next[p] + 4'sd1;
+            change_next = change_next + 4'sd1;
           end
           if (is_zero[lane] || (is_load[lane] && rename_uop[lane].first)) begin
-            change_next[p] = change_next[p] - 4'sd1;
+            change_next = change_next - 4'sd1;
           end
           if (is_ac[lane] && rename_uop[lane].first && !rename_uop[lane].last) begin
-            change_next[p] = change_next[p] + 4'sd1;
+            change_next = change_next + 4'sd1;
           end
         end
         if (allocates[lane] && new_tile[lane] == 4'(p)) begin
-          change_next[p] = change_next[p] + (is_zero[lane] ? 4'sd1 : 4'sd2);
+          change_next = change_next + (is_zero[lane] ? 4'sd1 : 4'sd2);
         end
         if (is_ac[lane] && !rename_uop[lane].first && !rename_uop[lane].last && held_before[lane] == 4'(p)) begin
-          change_next[p] = change_next[p] + 4'sd1;
+          change_next = change_next + 4'sd1;
+        end
+        if (lane == 0) begin
+          change_first[p] = change_next;
         end
       end
+      change_both[p] = change_next;
     end
   end
 
@@ -210,8 +228,8 @@ module tsu_rename
         allocated[p] <= 1'b0;
       end else begin
         count[p] <= count[p] + 7'(change[p]) - 7'(drops);
-        change[p] <= rename_advance ? change_next[p] : 4'sd0;
-        allocated[p] <= rename_advance && ((allocates[0] && new_tile[0] == 4'(p)) || (allocates[1] && new_tile[1] == 4'(p)));
+        change[p] <= rename_go[1] ? change_both[p] : rename_go[0] ? change_first[p] : 4'sd0;
+        allocated[p] <= (rename_go[0] && allocates[0] && new_tile[0] == 4'(p)) || (rename_go[1] && allocates[1] && new_tile[1] == 4'(p));
       end
     end
   end
@@ -224,15 +242,19 @@ module tsu_rename
         map[t] <= t < 4 ? 4'(t) : 4'(t + 4);
       end
       held <= 4'd0;
-    end else if (rename_advance) begin
+    end else begin
       for (int t = 0; t < 8; t++) begin
-        if (allocates[1] && rename_uop[1].tile == 3'(t)) begin
+        if (rename_go[1] && allocates[1] && rename_uop[1].tile == 3'(t)) begin
           map[t] <= new_tile[1];
-        end else if (allocates[0] && rename_uop[0].tile == 3'(t)) begin
+        end else if (rename_go[0] && allocates[0] && rename_uop[0].tile == 3'(t)) begin
           map[t] <= new_tile[0];
         end
       end
-      held <= held_after;
+      if (rename_go[1]) begin
+        held <= held_after;
+      end else if (rename_go[0]) begin
+        held <= held_before[1];
+      end
     end
   end
 
@@ -260,9 +282,9 @@ module tsu_rename
       for (int t = 0; t < 8; t++) begin
         physical_bytes[t < 4 ? t : t + 4] <= config_bytes[7*t +: 7];
       end
-    end else if (rename_advance) begin
+    end else begin
       for (int lane = 0; lane < 2; lane++) begin
-        if (allocates[lane]) begin
+        if (rename_go[lane] && allocates[lane]) begin
           physical_bytes[new_tile[lane]] <= row_bytes[lane];
         end
       end
@@ -279,7 +301,7 @@ module tsu_rename
   assign clear_all = apply;
 
   for (genvar lane = 0; lane < 2; lane++) begin : allocate
-    assign allocate_valid[lane] = rename_advance && allocates[lane];
+    assign allocate_valid[lane] = rename_go[lane] && allocates[lane];
     assign allocate_tile[4*lane +: 4] = new_tile[lane];
     for (genvar r = 0; r < 16; r++) begin : rows
       assign allocate_ready[16*lane + r] = is_zero[lane] || 5'(r) >= shape_rows[rename_uop[lane].tile];
@@ -288,7 +310,7 @@ module tsu_rename
 
   // load destinations
   for (genvar lane = 0; lane < 2; lane++) begin : load_push
-    assign push_valid[lane] = rename_advance && is_load[lane];
+    assign push_valid[lane] = rename_go[lane] && is_load[lane];
     assign push_entry[24*lane +: 24] = {rename_uop[lane].rob_id, destination_tile[lane], rename_uop[lane].row, row_bytes[lane], row_inside[lane]};
   end
 
@@ -297,13 +319,13 @@ module tsu_rename
     if (reset) begin
       insert_valid <= 2'b00;
     end else begin
-      insert_valid <= rename_advance ? queued : 2'b00;
+      insert_valid <= rename_go & queued;
     end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : insert_lanes
     always_ff @(posedge clock) begin
-      if (rename_advance && queued[lane]) begin
+      if (rename_go[lane] && queued[lane]) begin
         insert_entry[lane].op <= is_store[lane] ? OP_STORE : is_b[lane] ? OP_B : OP_AC;
         insert_entry[lane].source_a <= {is_ac[lane] ? source_tile_a[lane] : current[lane], rename_uop[lane].row};
         insert_entry[lane].source_c <= {c_tile[lane], rename_uop[lane].row};
@@ -320,13 +342,13 @@ module tsu_rename
     if (reset) begin
       complete_valid <= 2'b00;
     end else begin
-      complete_valid <= rename_advance ? is_zero | is_config | refused : 2'b00;
+      complete_valid <= rename_go & (is_zero | is_config | refused);
     end
   end
 
   always_ff @(posedge clock) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (rename_advance) begin
+      if (rename_go[lane]) begin
         complete_id[8*lane +: 8] <= rename_uop[lane].rob_id;
         complete_fault[lane] <= refused[lane] || (is_config[lane] && rename_uop[lane].fault);
       end

@@ -25,22 +25,33 @@ foreach inst [$block getInsts] {
 }
 
 # Root gates and their enable flops at the clock entry
-# The root gates hang directly on clk. Each is driven by an enable flop, through the inverter that the flop's QN
-# output needs. We cluster gates, inverters and flops just north of the clock pin and fix them there, so that
-# every gated trunk starts at the clock entry.
-proc enable_flop {gate} {
-    set driver [net_driver [[$gate findITerm ENA] getNet]]
-    while {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            return $inst
-        }
-        if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-            break
-        }
-        set driver [net_driver [[$inst findITerm A] getNet]]
+# The root gates hang directly on clk. Each is driven by its enable flop through a gate that also opens it while
+# the reset is asserted, and through the inverter that the flop's QN output may need. We cluster gates, logic and
+# flops just north of the clock pin and fix them there, so that every gated trunk starts at the clock entry.
+# Behind a two-input cell we follow the input whose net feeds that cell alone, since the reset register's net
+# fans out to every root gate.
+proc enable_path {net {depth 0}} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $depth > 3} {
+        return {}
     }
-    return NULL
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+        return [list $inst]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set input [$iterm getNet]
+        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] || [llength [$input getITerms]] == 2} {
+            set path [enable_path $input [expr {$depth + 1}]]
+            if {[llength $path]} {
+                return [list $inst {*}$path]
+            }
+        }
+    }
+    return {}
 }
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
@@ -55,16 +66,12 @@ foreach iterm [[$block findNet clk] getITerms] {
         continue
     }
     lappend root_cells $gate
-    set flop [enable_flop $gate]
-    if {$flop eq "NULL"} {
+    set path [enable_path [[$gate findITerm ENA] getNet]]
+    if {![llength $path]} {
         continue
     }
-    set inverter [[net_driver [[$gate findITerm ENA] getNet]] getInst]
-    if {$inverter ne $flop} {
-        lappend root_cells $inverter
-    }
-    lappend root_cells $flop
-    lappend enable_flops $gate $flop
+    lappend root_cells {*}$path
+    lappend enable_flops $gate [lindex $path end]
 }
 set row 1
 set x $entry_x
