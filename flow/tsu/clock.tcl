@@ -26,10 +26,9 @@ foreach inst [$block getInsts] {
 
 # Root gates and their enable flops at the clock entry
 # The root gates hang directly on clk. Each is driven by its enable flop through a gate that also opens it while
-# the reset is asserted, and through the inverter that the flop's QN output may need. We cluster gates, logic and
+# the reset is asserted, and through any inverter that the flop's QN output needs. We cluster gates, logic and
 # flops just north of the clock pin and fix them there, so that every gated trunk starts at the clock entry.
-# Behind a two-input cell we follow the input whose net feeds that cell alone, since the reset register's net
-# fans out to every root gate.
+# The walk back from a gate's enable leaves out the reset register, which feeds every root gate.
 proc enable_path {net {depth 0}} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || $depth > 3} {
@@ -37,18 +36,18 @@ proc enable_path {net {depth 0}} {
     }
     set inst [$driver getInst]
     if {[$inst findITerm CLK] ne "NULL"} {
+        if {[string match *enable_reset_n* [$inst getName]]} {
+            return {}
+        }
         return [list $inst]
     }
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set input [$iterm getNet]
-        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] || [llength [$input getITerms]] == 2} {
-            set path [enable_path $input [expr {$depth + 1}]]
-            if {[llength $path]} {
-                return [list $inst {*}$path]
-            }
+        set path [enable_path [$iterm getNet] [expr {$depth + 1}]]
+        if {[llength $path]} {
+            return [list $inst {*}$path]
         }
     }
     return {}
