@@ -58,9 +58,9 @@ SLVT_DESIGN ?= $(BUILD)/final.odb
 UTILIZATION_DESIGN ?= $(BUILD)/place.odb
 POWER_DESIGN ?= $(BUILD)/final.odb
 
-.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report
+.PHONY: checks scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad powerup-check powerup-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report
 
-checks: scan-check xcheck xcheck-netlist assert-check slvt-check utilization-check chain-check power-check clock-report
+checks: scan-check xcheck xcheck-netlist powerup-check assert-check slvt-check utilization-check chain-check power-check clock-report
 
 scan-check:
 	scripts/scan_check.sh $(SCAN_DESIGN) $(CHECKS)/scan
@@ -87,6 +87,18 @@ xcheck-bad:
 	    echo "xcheck-bad: the check passed the RTL without the skid buffer reset"; exit 1; fi
 	grep -q '^XCHECK FAIL after reset .* uop_ready=' $(CHECKS)/xcheck_bad.log
 	@echo "xcheck-bad: the four-state check finds the missing reset as it should"
+
+powerup-check:
+	scripts/powerup.sh $(CHECKS)/powerup
+
+# The RTL whose root gates open only when their enable flops take the reset must leave l1_store_valid high in the
+# third cycle of reset, when the store gate was closed over a valid row at power-up
+powerup-bad:
+	mkdir -p $(CHECKS)
+	if scripts/powerup.sh $(CHECKS)/powerup_bad tests/faults/root_gate_reset_late.patch > $(CHECKS)/powerup_bad.log 2>&1; then \
+	    echo "powerup-bad: the check passed the RTL whose root gates open late in reset"; exit 1; fi
+	grep -q '^POWERUP FAIL store 6 l1_store_valid$$' $(CHECKS)/powerup_bad.log
+	@echo "powerup-bad: the power-up check finds the store row left on the port in reset as it should"
 
 assert-check:
 	scripts/assert_check.sh $(CHECKS)/assert
@@ -157,6 +169,7 @@ clock-report:
 	for corner in slow fast; do \
 	    CHECK_CORNER=$$corner openroad -exit -no_init -no_splash scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
 	    grep -q "^clock: clk $$corner late port registers .* mean" $(CHECKS)/clock_$$corner.log || { echo "clock-report: no figures at $$corner"; exit 1; }; \
+	    grep -q "^clock: clk $$corner .* reference .* ps$$" $(CHECKS)/clock_$$corner.log || { echo "clock-report: no reference register at $$corner"; exit 1; }; \
 	    grep '^clock:' $(CHECKS)/clock_$$corner.log; done
 
 # Back end: clock tree, routing, final database, GDS and hand-off views

@@ -38,7 +38,7 @@ hand-off folder) gives the edge, layer, position and name of every pin.
      - M4, M6
    * - south
      - core clock and reset distribution, power-management controller, scan
-     - ``clk``, ``rst_n``, ``pmc_`` (37), ``scan_`` (17)
+     - ``clk``, ``rst_n``, ``pmc_`` (36), ``scan_`` (17)
      - M5, M7
 
 The block routes signals on M2 to M7 and covers M8 and M9 with its supply
@@ -159,8 +159,7 @@ from above. With each macro at 1.2 mW on top of its Liberty power and the
 whole block fed at its M9 pins, the block's own static drop is 1.98%
 (13.8 mV at 112.0 mW) in the 775 MHz base and 2.02% (14.2 mV at
 114.8 mW) in the 800 MHz revision, from sign-off of the clean-checkout run
-of commit 944154d. Of the 2.5% budget, that leaves 0.48% for the grid
-above the block at 800 MHz and 0.52% at 775 MHz.
+of commit 944154d. The drop of the levels above adds to it.
 
 Rebuilding
 ----------

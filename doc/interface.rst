@@ -197,7 +197,8 @@ Output data that goes with a valid (``rob_id``, ``rob_fault``,
 ``array_tag``, ``array_a_data`` and ``array_c_data``) holds its last value
 while its valid is low. ``array_c_data`` is loaded only by A/C rows and holds
 through B rows. ``rob_id`` and ``rob_fault`` of a lane hold while that lane's
-valid is low. After reset all of them read zero until first loaded.
+valid is low. From the first cycle in which ``rst_n`` is high, all of them
+read zero until first loaded.
 
 Micro-op format
 ---------------
@@ -249,9 +250,10 @@ port registers takes what arrives in that cycle.
      - ignored, except in a configuration where it must be zero
 
 The rows of one tile instruction arrive in consecutive slots, in row order,
-from row 0 to the last row inside the tile's configured rows. The first
+and cover every row from 0 to R-1 of the tile (of C for an A/C
+instruction). The first
 carries ``first`` and the last carries ``last`` (a one-row tile carries both).
-For an A/C instruction the rows are those of C. Rows of two instructions never
+Rows of two instructions never
 interleave. One phase of B rows never carries the same row twice. A tile zero
 ignores ``row``, ``first`` and ``last``, and a B row's ``format`` is sent on
 ``array_format`` with it. Rename guarantees this, and the
@@ -299,8 +301,8 @@ Tiles and shape
 ---------------
 
 Each architectural tile has a shape, rows R (1 to 16) by bytes B (1 to 64).
-Reads of a row at or beyond R, and bytes at or beyond B, return zero. Writes
-to them are dropped. A tile that has been zeroed, or configured, reads zero
+Reads of bytes at or beyond B, and of A rows at or beyond R of A's tile,
+return zero. A tile that has been zeroed, or configured, reads zero
 everywhere until written. A row load, or the result of an A/C row, writes one
 whole row: bytes below B take the new data, and the row's bytes at or beyond
 B stay zero.
@@ -313,9 +315,11 @@ in each bank. Tiles 0 to 3 live in bank 0 and tiles 4 to 7 in bank 1, and a
 tile is never given a physical tile of the other bank. The first row of a row
 load or A/C instruction, and every tile zero, takes a new physical tile of the
 home bank. A physical tile is free again once it is no longer mapped and no
-micro-op in flight reads it. Intake stalls only when the home bank has no free
-tile, so with four architectural tiles in a bank, four tiles whose old copies
-are still read by waiting micro-ops can be replaced without a stall.
+micro-op in flight reads it. An allocation stalls intake only when its home
+bank has no free tile, so with four architectural tiles in a bank, four tiles
+whose old copies are still read by waiting micro-ops can be replaced without
+a stall. The older slot of a cycle never waits for a shortage that only the
+younger one has.
 
 Micro-ops
 ---------
@@ -348,7 +352,8 @@ Micro-ops
      - after it is applied
    * - reserved kind
      - none
-     - at once, with ``rob_fault`` set
+     - at most 7 cycles after it is accepted, when intake is not stalled
+       and no other completion waits for its lane, with ``rob_fault`` set
 
 An A/C row whose ``tile_a`` equals ``tile`` is refused the same way: it
 completes with ``rob_fault`` set and has no other effect.
@@ -373,7 +378,8 @@ Ordering
   block.
 - Dot-product rows keep their phases in program order: an A/C row is not sent
   while an older B row waits, and a B row is not sent while an older A/C row
-  waits. Within a phase rows can be sent in any order.
+  waits. Within a phase rows can be sent in any order. A configuration
+  ends a phase, and a refused A/C row belongs to none.
 - Everything else may be reordered, subject to the data rule above.
 
 L1 load port
@@ -408,6 +414,10 @@ its result has been returned, so at most 32 A/C rows are in the array at
 once. With a longer array latency the block waits for a free tag. Results
 arriving while ``rst_n`` is low, or in the cycle after it rises, are dropped,
 and the array is reset with the block.
+
+In an otherwise idle block an A/C row leaves at most 9 cycles after the
+later of its acceptance and the arrival of its A and C rows on ``l1_load_``
+(8 when A and C lie in different banks).
 
 In steady state the block sends one row per cycle, so the sixteen A/C rows of
 a 16-row tile product leave in 16 consecutive cycles once its B rows have
@@ -453,7 +463,8 @@ core side can load a new one.
        count, taken either before the reset (if the core side had already
        acknowledged) or after it. It is never a mixture of the two.
    * - ``pmc_rst_n`` alone
-     - ``pmc_ack`` and ``pmc_busy_count`` clear. ``pmc_req`` is ignored
+     - ``pmc_ack`` and ``pmc_busy_count`` are low from the third
+       ``pmc_clk`` cycle of ``pmc_rst_n``. ``pmc_req`` is ignored
        while ``pmc_rst_n`` is low. The core side sees the request drop, and
        a new request after the reset is answered normally. The core side and
        the busy count are not affected.
@@ -486,7 +497,8 @@ Requests that meet
    * - ``l1_store_ready`` low
      - The store row holds. Younger stores wait, up to six in the block,
        after which the scheduler holds back further stores.
-   * - A full issue queue, or no free physical tile in the home bank
+   * - A full issue queue, a full load destination queue (16 row loads
+       waiting for their rows), or no free physical tile in the home bank
      - ``uop_ready`` falls and the slots wait.
    * - A tile zero or tile load whose home bank has no free tile
      - Intake stalls until a tile of the home bank is free. A tile never

@@ -86,6 +86,13 @@ deadlock, because four architectural tiles share eight physical ones, and
 every tile that is not mapped is freed as soon as the rows that still read it
 have been read.
 
+Rename holds two slots. Slot 0 leaves as soon as its own needs are met: a
+free tile of its home bank, issue queue entries and a load destination. Slot
+1 leaves only with slot 0 or after it, when the needs of both are met, and
+otherwise waits alone in its lane while intake takes nothing new. So a
+shortage of the younger slot never holds the older one, and the slots still
+leave in program order.
+
 A physical tile is free when it is not mapped and its reference count is
 zero. Rename adds one reference for every source row that a micro-op will
 read, and the bank drops it when the macro has read that row. The tile that
@@ -192,8 +199,10 @@ Clocks and modes
      - one tester clock on both clock ports
 
 Timing is signed off at SS (0.63 V, 100 C) with maximum RC and at FF with
-minimum RC, with 5% OCV on cells and nets. Port budgets count from the mean
-clock arrival at the port registers and stay in picoseconds at 800 MHz.
+minimum RC, with 5% OCV on cells and nets. Port budgets count from the clock
+arrival at one reference register, the register whose arrival lies nearest
+the mean over every register of the clock with the macros left out
+(``at_mean_arrival``), and stay in picoseconds at 800 MHz.
 
 Every input and output of the ``uop_``, ``rob_``, ``l1_``, ``array_`` and
 ``pmc_`` groups is registered at the port. ``l1_store_ready`` is the
@@ -231,8 +240,12 @@ of the 2.024 mW idle (1.6%, ``make power-check``). A root gate would save at
 most the part of the intake trunk that feeds those leaf gates, and would
 change the frozen RTL, so it is not built.
 
-While a reset is asserted, every enable of its domain is forced on and the
-enable flops reset to one, so the synchronous reset reaches every flop. When
+While a reset is asserted, every root gate is held open from the first
+cycle of the internal reset and the enable flops reset to one, so the
+synchronous reset reaches every flop on the same edge, whatever the gates
+held at power-up. The enable flops alone would open a gate one cycle late,
+so each gate's enable is the flop's output ORed with the reset register
+beside the gates. When
 idle, only the intake and arrival-port valid registers, the enable flops,
 the busy counter's input and the ``pmc_clk`` domain toggle.
 
@@ -241,8 +254,8 @@ Clock tree
 
 The tree is built by OpenROAD from LVT ``BUFx4``, ``BUFx8`` and ``BUFx12``
 cells, with clock wires estimated on M5 where they are routed. The six root
-gates, their enable flops and the inverters behind the flops' ``QN`` outputs
-are placed in a cluster just north of the clock pin before the tree is
+gates, their enable flops and the cells between each flop's ``QN`` output
+and its gate are placed in a cluster just north of the clock pin before the tree is
 built. The builder then sees only the gates. Each enable flop is clocked
 from its own gate's clock net, so the gate's enable check compares two
 clocks of the same depth (about 150 ps at SS). On the balanced tree the flop
@@ -259,8 +272,7 @@ then need few hold buffers, and their read data, about 240 ps after the
 clock, still arrives after the hold time of the read registers.
 
 Sign-off measures each port register against the mean clock arrival over
-every register of the clock, macros included, and allows 5% of the period
-either side. After the tree, the port registers are brought within 25 ps of
+every register of the clock, and allows 5% of the period either side. After the tree, the port registers are brought within 25 ps of
 that mean, taken on late arrivals at SS. Registers that arrive early move
 behind a ``BUFx4`` placed among them, at most six to a buffer, and one that
 arrives late moves up to the input of its leaf buffer, unless that input is
@@ -363,9 +375,9 @@ The grid has M1 and M2 rails, M5 straps at a 5.4 um pitch over the whole core
 that also cross every macro and land on its M4 supply bars, M6 and M7 straps,
 and an M8 and M9 mesh whose top straps are the block's supply pins. The M2
 rails and M6 straps run the same way, so the rails reach the upper grid
-through the M5 straps. Each macro counts 1.2 mW for IR drop, and the limit is
-2.5% of the supply per rail. In a chip the drop of the block adds to that of
-the levels above, so the 2.5% is the block's own share.
+through the M5 straps. Each macro counts 1.2 mW for IR drop. The limit is the
+block's own static drop with the block fed at its M9 pins, at most 2.5% of
+the supply per rail.
 
 Routing and repair
 ------------------

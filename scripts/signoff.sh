@@ -31,7 +31,7 @@ log_dir=build/signoff_logs_$config
 # Each revision's own checks write to a folder of their own, so both can run at once
 export CHECKS=build/checks/$config
 mkdir -p "$log_dir"
-checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report"
+checks="scan-check scan-check-bad xcheck xcheck-netlist xcheck-bad powerup-check powerup-bad assert-check assert-check-bad slvt-check utilization-check chain-check power-check clock-report"
 [ "$config" = tsu_800 ] && checks="$checks eco-limits eco-limits-bad"
 
 # Own checks, one after another, beside the sign-off command

@@ -26,6 +26,8 @@ module tsu_tb;
   localparam int MARK_WATCH_START = 15;
   localparam int MARK_WATCH_END   = 16;
   localparam int MARK_PRODUCT_RUN = 17;
+  localparam int MARK_OLDER_START = 18;
+  localparam int MARK_OLDER_END   = 19;
 
   localparam int STORE_RANDOM = 0;
   localparam int STORE_HIGH   = 1;
@@ -155,6 +157,13 @@ module tsu_tb;
   int watch_ids [$];
   int watches_checked;
   int watch_longest;
+
+  // older slot of a pair whose younger slot finds no free tile
+  int older_accept;
+  int older_done;
+  int older_kind;
+  int olders_checked;
+  int older_longest;
 
   // statistics
   int last_progress;
@@ -1112,6 +1121,7 @@ module tsu_tb;
   endtask
 
   localparam int ALLOCATION_CYCLES = 40;
+  localparam int OLDER_CYCLES = 16;
 
   // Every physical tile of one home bank is needed in one of two rounds. Six store rows of the
   // other bank fill the store buffer at a held L1, so the stores of the bank's four tiles stay behind
@@ -1146,6 +1156,32 @@ module tsu_tb;
     put_product(4 * bank, other + 1, 0);
     put_mark(MARK_IDLE, 0);
     put_mark(MARK_PRODUCT_RUN);
+  endtask
+
+  // Sixteen store rows of tile 4 fill the store buffer at a held L1, and the stores of tiles 0 to 3
+  // wait behind them, so the bank 0 tiles they read stay in use. Tile zeros of tiles 0 to 3 then take
+  // the other four, and bank 0 is full when the pair arrives. The older slot must leave rename alone
+  // and complete, while the younger tile zero waits for the L1.
+  task automatic put_older_alone(int kind);
+    put_mark(MARK_IDLE, 0);
+    put_mark(MARK_STORE_HOLD, NEVER);
+    put_store(4);
+    for (int t = 0; t < 4; t++)
+      put_store(t);
+    for (int t = 0; t < 4; t++)
+      put_zero(t);
+    put_mark(MARK_OLDER_START);
+    case (kind)
+      KIND_LOAD:
+        put_load(5);
+      KIND_AC:
+        put_product(1, 1, 0);
+      default:
+        put_reserved(kind);
+    endcase
+    put_zero(0);
+    put_mark(MARK_OLDER_END, OLDER_CYCLES);
+    put_mark(MARK_STORE_HOLD, 0);
   endtask
 
   task automatic plan_rename();
@@ -1198,6 +1234,50 @@ module tsu_tb;
         put_full_bank(0);
         put_full_bank(1);
         put_mark(MARK_IDLE, 0);
+        put_dump();
+      end
+      // the fourth replacement in bank 0 beside a fifth that must wait
+      3: begin
+        int rows [8];
+        int bytes [8];
+        rows = '{1, 1, 1, 1, 16, 1, 1, 1};
+        for (int t = 0; t < 8; t++)
+          bytes[t] = 64;
+        put_mark(MARK_IDLE, 0);
+        put_mark(MARK_PRESENT, 0, 0);
+        put_mark(MARK_DENSE, 1);
+        put_config(rows, bytes);
+        for (int t = 0; t < 8; t++)
+          put_load(t);
+        // a second load of tile 7 keeps both slots filled
+        put_load(7);
+        put_mark(MARK_IDLE, 0);
+
+        put_mark(MARK_STORE_HOLD, NEVER);
+        put_store(4);
+        for (int t = 0; t < 4; t++)
+          put_store(t);
+        for (int t = 0; t < 3; t++)
+          put_zero(t);
+        for (int t = 0; t < 3; t++)
+          put_store(t);
+        put_mark(MARK_GAP, 40);
+
+        put_mark(MARK_OLDER_START);
+        put_zero(3);
+        put_zero(0);
+        put_mark(MARK_OLDER_END, OLDER_CYCLES);
+        put_mark(MARK_STORE_HOLD, 0);
+      end
+      4:
+        put_older_alone(6);
+      5:
+        put_older_alone(KIND_AC);
+      6:
+        put_older_alone(KIND_LOAD);
+      7: begin
+        put_mark(MARK_IDLE, 0);
+        put_mark(MARK_DENSE, 0);
         put_dump();
       end
       default:
@@ -1306,6 +1386,9 @@ module tsu_tb;
         if (model.configs_refused < 8 || model.configs_applied < 6)
           fail($sformatf("%0d configurations applied and %0d refused, expected at least 6 and 8", model.configs_applied,
                          model.configs_refused));
+      "rename":
+        if (olders_checked != 4)
+          fail($sformatf("%0d older slots checked beside a younger tile zero with no free tile, expected 4", olders_checked));
       default: ;
     endcase
   endtask
@@ -1446,6 +1529,40 @@ module tsu_tb;
                          watch_ids.size(), entry.arg2, entry.arg, model.describe_pending()));
         else if (core_cycle - watch_start > watch_longest)
           watch_longest = core_cycle - watch_start;
+        return 1;
+      end
+      MARK_OLDER_START: begin
+        watch_active = 1;
+        watch_start = core_cycle;
+        watch_ids.delete();
+        older_accept = -1;
+        older_done = -1;
+        return 1;
+      end
+      MARK_OLDER_END: begin
+        // Both slots were accepted in the last cycle, so the older one is still in flight here.
+        if (older_accept < 0) begin
+          older_accept = model.inflight[watch_ids[0]].accept_cycle;
+          older_kind = model.inflight[watch_ids[0]].kind;
+          if (watch_ids.size() != 2 || !model.id_in_flight(watch_ids[1]) ||
+              model.inflight[watch_ids[1]].accept_cycle != older_accept)
+            $fatal(1, "bench program error: the pair for a full bank 0 was not accepted in one cycle");
+        end
+        if (older_done < 0 && core_cycle - older_accept <= entry.arg)
+          return 0;
+        watch_active = 0;
+        if (older_done < 0) begin
+          fail($sformatf("%s ROB id %0d in slot 0, beside a tile zero of tile 0 in slot 1 with bank 0 full and l1_store_ready low, did not complete within %0d cycles of its acceptance in cycle %0d: %s",
+                         kind_name(older_kind), watch_ids[0], entry.arg, older_accept, model.describe_pending()));
+        end else begin
+          olders_checked++;
+          if (older_done - older_accept > older_longest)
+            older_longest = older_done - older_accept;
+        end
+        if (!model.id_in_flight(watch_ids[1]))
+          fail($sformatf("tile zero ROB id %0d of tile 0 completed while every bank 0 tile was mapped or read by a held store",
+                         watch_ids[1]));
+        older_accept = -1;
         return 1;
       end
       MARK_PRODUCT_RUN: begin
@@ -1741,6 +1858,8 @@ module tsu_tb;
             $display("%0d complete id %0d fault %0d", core_cycle, now_rob_id[8*lane +: 8], now_rob_fault[lane]);
           check(model.complete(int'(now_rob_id[8*lane +: 8]), now_rob_fault[lane], core_cycle));
           last_progress = core_cycle;
+          if (watch_active && watch_ids.size() > 0 && int'(now_rob_id[8*lane +: 8]) == watch_ids[0])
+            older_done = core_cycle;
         end
       if (now_rob_valid == 2'b11)
         dual_completions++;
@@ -1826,6 +1945,9 @@ module tsu_tb;
     if (watches_checked > 0)
       $display("run %s: %0d rounds of allocations in a full home bank, the longest took %0d cycles", test, watches_checked,
                watch_longest);
+    if (olders_checked > 0)
+      $display("run %s: %0d older slots completed beside a younger tile zero with no free tile, the longest %0d cycles after acceptance",
+               test, olders_checked, older_longest);
     finish_plan();
     if (failures == 0)
       $display("BENCH PASS");
@@ -2061,6 +2183,11 @@ module tsu_tb;
     watch_start = 0;
     watches_checked = 0;
     watch_longest = 0;
+    older_accept = -1;
+    older_done = -1;
+    older_kind = 0;
+    olders_checked = 0;
+    older_longest = 0;
     last_progress = 0;
     idle_cycles = 0;
     dual_completions = 0;
