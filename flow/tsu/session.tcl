@@ -375,26 +375,51 @@ proc finish_repair_routing {name before} {
 }
 
 # Detailed routing of a repair, saved as the stage's database
+# The router's passes from iteration 42 on work on stubborn tiles, and can spend an hour on a single marker
+# without clearing it. We stop at 41 iterations instead, destroy the wires of the signal nets named in the
+# markers left, and route again, which draws those nets alone among the finished wires, up to three times.
 proc detailed_route_stage {name} {
     global build_dir
     set block [ord::get_db_block]
     set start [clock seconds]
+    set report [file join $build_dir ${name}_drc.rpt]
+    route_with_access_retries $name $report
+    for {set attempt 1} {[drt::detailed_route_num_drvs] > 0} {incr attempt} {
+        if {$attempt > 3} {
+            error "$name: the detailed route left violations, see $report"
+        }
+        set nets [marker_nets $report]
+        if {![llength $nets]} {
+            error "$name: the markers in $report name no signal net"
+        }
+        puts "$name: [drt::detailed_route_num_drvs] markers left, wires of [join [lmap net $nets {$net getName}] {, }] destroyed"
+        foreach net $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        route_with_access_retries $name $report
+    }
+    write_db [file join $build_dir $name.odb]
+    puts "$name: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations left"
+}
 
-    # The router can stop on a pin that has no access point (DRT-1231), on a net whose wires it did not have to
-    # draw. The wires of that pin's cell are then destroyed too, and the route runs again.
+# One detailed route, run again where it stopped on a pin without access point
+# The router can stop on a pin that has no access point (DRT-1231), on a net whose wires it did not have to
+# draw. The wires of that pin's cell are then destroyed too, and the route runs again.
+proc route_with_access_retries {name report} {
+    set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         # The router's messages are kept as well as shown, since the log file lags the error.
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
-                -output_drc [file join $build_dir ${name}_drc.rpt] \
-                -droute_end_iter 64 \
+                -output_drc $report \
+                -droute_end_iter 41 \
                 -drc_report_iter_step 5 \
                 -verbose 1
         } message]
         set output [utl::teeStringEnd]
         if {!$failed} {
-            break
+            return
         }
         set blocked [blocked_pins $output]
         puts "$name: detailed route stopped with \"$message\", [llength $blocked] pins without access point"
@@ -418,12 +443,26 @@ proc detailed_route_stage {name} {
         }
         puts "$name: no access point on [join $blocked {, }], wires of $destroyed more nets destroyed"
     }
-    write_db [file join $build_dir $name.odb]
-    set violations [drt::detailed_route_num_drvs]
-    puts "$name: detailed route took [expr {[clock seconds] - $start}] s, $violations violations left"
-    if {$violations > 0} {
-        error "$name: the detailed route left violations, see [file join $build_dir ${name}_drc.rpt]"
+}
+
+# Signal nets named in the router's marker report
+proc marker_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        foreach {match net_name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {\\ {}} $net_name]]
+            }
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
     }
+    close $file
+    return [dict values $nets]
 }
 
 # Pins that the router found without an access point, from its messages
