@@ -336,8 +336,18 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, every round; sign-off DRC and LVS pass)
      - 85,092
      - 11,686
+   * - mended RTL, make signoff from synthesis in a clean clone, stopped in repair round 1's redraw
+     - 9d97a39 with dd73ce1
+     - repair round 1, detailed route stuck at one marker
+     - -64.7 at global route, +5.3 estimate after round 1's repairs
+     - -169.1 at global route
+     - -40.5 at global route, +5.0 estimate after round 1's repairs
+     - 0
+     - 0 after the route stage, 1 in round 1's redraw
+     - 78,925 after the route stage
+     - not reported
 
-Records: ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
+Records: ``reset-rename.rst``, ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,
 ``second-pass.rst``, ``third-pass.rst``, ``fourth-pass.rst``, ``fifth-pass.rst``, ``clean-run.rst``,
 ``routed-clock-hold.rst``, ``routed-port-balancing.rst``.

@@ -24,6 +24,18 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 
 ## Status
 
+The RTL changed after release 1.0, at 9d97a39. Every root gate is now open
+from the first cycle of the internal reset, so gated flops take the reset
+on the same edge as the others after any power-up, and rename lets the
+older slot leave without the younger one when only the younger lacks a
+tile, queue entries or a load destination (runs/reset-rename.rst). The
+bench, coverage, mutants, assertions, the power-up check and the early
+sign-off of the placed block pass on the mended RTL (5d9a0fa). Its layout
+is not finished: the run of 7850d89 from synthesis was in its route stage
+when this was written, so the mended RTL is not signed off in either
+revision, its 800 MHz round has not run and its hand-off views are not
+built. Everything below describes release 1.0, whose RTL had both faults.
+
 Release 1.0 is commit 944154d. One `make signoff RELEASE=1` on a single
 clean checkout of 944154d built both revisions from synthesis, the 800 MHz
 ECO round included, and gave SIGNOFF PASS for both under the release bars,
@@ -72,8 +84,8 @@ endpoints (944154d, the round's log).
 - Hand-off folders of both revisions are built by `make signoff` under
   `build/handoff`.
 
-Closed: the specification and interface, the review table, the RTL with all
-sixteen macros (frozen at fc1a98c), the bench and its model, the RTL
+Closed at 944154d: the specification and interface, the review table, the RTL with all
+sixteen macros (frozen at fc1a98c, changed again at 9d97a39), the bench and its model, the RTL
 assertions in a bench build of their own (`make assert-check`), constraints
 for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
 the clock tree with the `pmc_clk` delay, global and detailed routing with no
@@ -86,6 +98,12 @@ the own checks for scan shift, four-state reset, assertions, SLVT share,
 utilization, chain balance, idle power, clock insertion and the ECO's limits.
 
 Open:
+- The mended RTL of 9d97a39 is not laid out to sign-off. Its first run
+  reached repair round 1, whose router kept one marker for 95 minutes of
+  stubborn-tile passes. The routed rounds now stop the router at 41
+  iterations and route the nets of any marker left again (7850d89), and
+  the run from synthesis started again with that change. A run of the whole
+  flow from synthesis takes about seven hours on a machine of this kind.
 - Port skew has little margin in the clean-checkout run: 61.3 ps at SS,
   only 1.2 ps inside the 800 MHz revision's 62.5 ps (release run 28.4 ps).
   The tree stage brought the port registers within 25 ps of the mean, but
@@ -158,7 +176,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `make hold-report clock-levels clock-wires port-clock-nets correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, clock-net wire delay against its placement estimate with the nets that cross a macro column, port-register clock arrivals by clock net against sign-off's window, and setup under placement, global-route and extracted parasitics, on a routed database |
 | `make handoff` | one folder for each revision under `build/handoff` with GDS, LEF, Liberty, netlist, SPEF, SDCs, pin order, sign-off's IR and power reports and the run records |
 | `make signoff` | rebuilds both revisions up to GDS with their views, runs `signoff run` on `signoff/tsu.toml` and on `signoff/tsu_800.toml` (side by side where memory and swap reach 64 GB, else one after the other) with the own checks beside each (`scripts/signoff.sh`), and builds the hand-off folders; `RELEASE=1` adds the release bars |
-| `make checks` | the own checks: scan shift, four-state reset of the RTL and the netlist, the RTL assertions, SLVT share, utilization, chain balance, idle power and clock insertion |
+| `make checks` | the own checks: scan shift, four-state reset of the RTL and the netlist, reset from power-up states with closed root gates (`make powerup-check`, with its bad case `make powerup-bad`), the RTL assertions, SLVT share, utilization, chain balance, idle power and clock insertion |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
 
 The sign-off command is the installed `signoff`; the project writes no check
