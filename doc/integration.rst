@@ -52,34 +52,34 @@ Clocks
 
    * - clock
      - period
-     - insertion at the port registers
      - note
    * - ``clk``
      - 1.290 ns (base), 1.250 ns (800 MHz revision)
-     - 496.6 ps late at SS, 267.8 ps early at FF
      - gated in two levels inside the block
    * - ``pmc_clk``
      - 5 ns
-     - 478.8 ps late at SS, 247.8 ps early at FF
      - delayed by a buffer chain to ``clk``'s port registers
    * - ``test_clk``
      - 10 ns
-     - both clock ports
      - scan shift, one tester clock on ``clk`` and ``pmc_clk``
 
-The insertion delays are the mean clock arrival at the port registers,
-late at SS and early at FF, from the final database with its extracted
-parasitics (``make clock-report`` in the clean-checkout run of commit
-944154d, the 775 MHz base). The level above balances its own registers that
-talk to the block against these means. Both clocks are asynchronous to each
+Each clock's port budgets count from the clock arrival at one reference
+register, the register whose arrival lies nearest the mean over every
+register of that clock with the macros left out, chosen by
+``at_mean_arrival`` in each corner's timing session. The level above
+balances its own registers that talk to the block against that arrival,
+late at SS and early at FF. ``make clock-report`` prints the reference
+register of each clock and its arrival from the final database with its
+extracted parasitics. The layout of the present RTL has not reached its
+final database, so no arrival is given here. Both clocks are asynchronous to each
 other in functional mode, and the crossings inside the block are
 synchronized.
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the port registers, as the
-constraints (``views/tsu_func.sdc``) state with ``at_mean_arrival``. They
+Budgets count from each clock's reference register, as the constraints
+(``views/tsu_func.sdc``) state with ``at_mean_arrival``. They
 stay in picoseconds in both revisions. Every port is registered with no
 logic between the pin and the flop, except ``l1_store_ready``, which steers
 the store output register directly. The minimum delays are zero, so the
@@ -159,7 +159,8 @@ from above. With each macro at 1.2 mW on top of its Liberty power and the
 whole block fed at its M9 pins, the block's own static drop is 1.98%
 (13.8 mV at 112.0 mW) in the 775 MHz base and 2.02% (14.2 mV at
 114.8 mW) in the 800 MHz revision, from sign-off of the clean-checkout run
-of commit 944154d. The drop of the levels above adds to it.
+of release 1.0 (commit 944154d, the RTL before 9d97a39). The drop of the
+levels above adds to it.
 
 Rebuilding
 ----------

@@ -99,6 +99,17 @@ and routes again, up to three times (7850d89). Since that changes the
 session's routing proc, the clock stage and everything after it are built
 again.
 
+The second step was tried on a copy of the route stage's database, with the
+wires of ``array_c_data[438]`` destroyed and a report naming it and
+``VDD``, on four threads beside the running flow. The router drew the net
+among the finished wires, met three markers in its first pass and none in
+its second::
+
+    trial: marker nets {array_c_data[438]}
+    trial: routed again in 1394 s, 0 violations left
+
+Of the 1,394 s, pin access took 540 s and the first pass 418 s.
+
 Not done
 --------
 
