@@ -168,7 +168,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 944154d, with an empty HOME, on a 15-core machine that was routing at the same time, the steps took 675 s for placement, 106 s for the early sign-off and 44 s for the floorplan checks, with the sources (282 s) and assertions (86 s) beside placement, 13 min 45 s in all. At 595b92f on the slower machine, with the clean-checkout run's synthesis, placement and clock tree beside it, placement took 1,376 s, the early sign-off 124 s and the floorplan checks 35 s, with the sources (413 s) and assertions (264 s) beside placement, 25 min 35 s in all. At 35ae82c on the slower machine with nothing beside it, placement took 1,836 s, the early sign-off 151 s and the floorplan checks 65 s, with the sources (523 s) and assertions (337 s) beside placement, 34 min 13 s in all, above the 20-minute aim |
+| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 944154d, with an empty HOME, on a 15-core machine that was routing at the same time, the steps took 675 s for placement, 106 s for the early sign-off and 44 s for the floorplan checks, with the sources (282 s) and assertions (86 s) beside placement, 13 min 45 s in all. At 35ae82c on the slower machine with nothing beside it, placement took 1,836 s, the early sign-off 151 s and the floorplan checks 65 s, with the sources (523 s) and assertions (337 s) beside placement, 34 min 13 s in all, above the 20-minute aim. At 46c287b, with an empty HOME and the mended RTL's route stage beside it, placement took 702 s, the early sign-off 77 s and the floorplan checks 25 s, with the sources (231 s) and assertions (113 s) beside placement, 13 min 24 s in all |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
