@@ -113,7 +113,10 @@ Of the 1,394 s, pin access took 540 s and the first pass 418 s.
 Not done
 --------
 
-The run of 7850d89 was in its route stage when this record was written, so
+The same checkout, pulled to 7850d89, kept its synthesis, floorplan and
+placement, whose inputs had not changed, built the clock stage again at
+21:02 with the same figures as before (setup +6.4 ps, 5,058 hold buffers),
+and was in its route stage when this record was written, so
 the mended RTL has not yet been signed off in either revision, its 800 MHz
 round has not run, and no hand-off view of it exists. The figures of the
 released 944154d do not describe the mended RTL.

@@ -31,8 +31,8 @@ older slot leave without the younger one when only the younger lacks a
 tile, queue entries or a load destination (runs/reset-rename.rst). The
 bench, coverage, mutants, assertions, the power-up check and the early
 sign-off of the placed block pass on the mended RTL (5d9a0fa). Its layout
-is not finished: the run of 7850d89 from synthesis was in its route stage
-when this was written, so the mended RTL is not signed off in either
+is not finished: the same checkout, at 7850d89, kept its placed database
+and was building the route stage again when this was written, so the mended RTL is not signed off in either
 revision, its 800 MHz round has not run and its hand-off views are not
 built. Everything below describes release 1.0, whose RTL had both faults.
 
@@ -102,7 +102,7 @@ Open:
   reached repair round 1, whose router kept one marker for 95 minutes of
   stubborn-tile passes. The routed rounds now stop the router at 41
   iterations and route the nets of any marker left again (7850d89), and
-  the run from synthesis started again with that change. A run of the whole
+  the same checkout builds the clock stage and all after it again. A run of the whole
   flow from synthesis takes about seven hours on a machine of this kind.
 - Port skew has little margin in the clean-checkout run: 61.3 ps at SS,
   only 1.2 ps inside the 800 MHz revision's 62.5 ps (release run 28.4 ps).
