@@ -115,7 +115,7 @@ Not done
 
 The same checkout, pulled to 7850d89, kept its synthesis, floorplan and
 placement, whose inputs had not changed, built the clock stage again at
-21:02 with the same figures as before (setup +6.4 ps, 5,058 hold buffers),
+21:02 (setup +6.4 ps, and 5,058 hold buffers as in its build before),
 and was in its route stage when this record was written, so
 the mended RTL has not yet been signed off in either revision, its 800 MHz
 round has not run, and no hand-off view of it exists. The figures of the
