@@ -116,7 +116,12 @@ Not done
 The same checkout, pulled to 7850d89, kept its synthesis, floorplan and
 placement, whose inputs had not changed, built the clock stage again at
 21:02 (setup +6.4 ps, and 5,058 hold buffers as in its build before),
-and was in its route stage when this record was written, so
+and routed it again by 21:52 with no overflow and no marker. This build
+of the route stage did not repeat the first: after its repair at global
+route it read setup -131.8 ps (TNS -15,008.7 ps) and hold -15.9 ps, against
+-64.7 ps (TNS -169.1 ps) and -40.5 ps, with 79,406 cells against 78,925
+and a detailed route of 1,580 s. Why the two builds differ was not traced.
+Repair round 1 had just started when this record was written, so
 the mended RTL has not yet been signed off in either revision, its 800 MHz
 round has not run, and no hand-off view of it exists. The figures of the
 released 944154d do not describe the mended RTL.

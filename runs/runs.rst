@@ -346,6 +346,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 after the route stage, 1 in round 1's redraw
      - 78,925 after the route stage
      - not reported
+   * - the same checkout at 7850d89, the clock stage and route stage built again, stopped in repair round 1
+     - 7850d89
+     - route stage
+     - -131.8 at global route
+     - -15,008.7 at global route
+     - -15.9 at global route
+     - 0
+     - 0 (router)
+     - 79,406
+     - not reported
 
 Records: ``reset-rename.rst``, ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,

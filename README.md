@@ -32,7 +32,8 @@ tile, queue entries or a load destination (runs/reset-rename.rst). The
 bench, coverage, mutants, assertions, the power-up check and the early
 sign-off of the placed block pass on the mended RTL (5d9a0fa). Its layout
 is not finished: the same checkout, at 7850d89, kept its placed database
-and was building the route stage again when this was written, so the mended RTL is not signed off in either
+had routed the block again with no overflow and no marker and was in
+repair round 1 when this was written, so the mended RTL is not signed off in either
 revision, its 800 MHz round has not run and its hand-off views are not
 built. Everything below describes release 1.0, whose RTL had both faults.
 
