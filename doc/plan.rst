@@ -18,7 +18,7 @@ pipeline, memories, clocks, floorplan, and the main sizes and margins.
 Design freeze and size
 ----------------------
 
-The RTL is frozen as it stands at commit fc1a98c, with ``QUEUE_DEPTH`` at 24.
+The RTL is frozen as it stands at commit 9d97a39, with ``QUEUE_DEPTH`` at 24.
 From then on, a change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test. The commit message names that reason, and so
 does the run record of the first run that follows it. The outline is frozen
@@ -101,10 +101,10 @@ rename of the first row to the rename of the last, because later rows of the
 same instruction still read the old C.
 
 We keep C in tiles 0 to 3 and A and B in tiles 4 to 7 in the sustained
-workload, so every A/C pair reads one row from each bank in one cycle. An
-earlier draft let a tile spill into the other bank when its home bank was
-full. With a 48-entry queue, five products in flight filled bank 0 and moved
-a C tile next to A, which halved the product rate. Spilling was removed.
+workload, so every A/C pair reads one row from each bank in one cycle. A tile
+never takes a physical tile of the other bank, and rename stalls instead,
+because spilling lets five products in flight fill bank 0 with a 48-entry
+queue and move a C tile next to A, which halves the product rate.
 
 Scoreboard and issue
 --------------------

@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] clock_leaves.tcl]
 set leaves [leaf_nets]
 
 # Nearest free place on a row for a cell of a given width, within ten rows, snapped to the site grid
+# Rows are cut at the macro halos, so a gap counts only inside its own row segment. Counting the cells of the
+# next segment put a copy in the halo beside a bank 1 macro (DPL-0004).
 proc free_place {x y width self} {
     set block [ord::get_db_block]
     set rows {}
@@ -28,7 +30,8 @@ proc free_place {x y width self} {
         }
         dict for {row taken} $rows {
             set row_box [$row getBBox]
-            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]
+                && [$box xMin] < [$row_box xMax] && [$box xMax] > [$row_box xMin]} {
                 dict lappend rows $row [list [$box xMin] [$box xMax]]
             }
         }
@@ -97,6 +100,10 @@ foreach pin $slow_pins {
     $inst setOrient $orient
     $inst setPlacementStatus PLACED
     dict set relocated $net [$inst getName]
+
+    # The round's legalizer locks every cell that keeps its master, so a moved copy is taken off the list of
+    # kept cells and may still shift. Locked at their gaps, two copies were reported overlapping (DPL-0005).
+    dict unset before [$inst getName]
     puts [format "%s: %s moved from (%.1f, %.1f) to the middle of its %d registers at (%.1f, %.1f)" \
         $name [$inst getName] $old_x $old_y [llength $registers] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
