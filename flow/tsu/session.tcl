@@ -392,6 +392,13 @@ proc detailed_route_stage {name} {
         if {![llength $nets]} {
             error "$name: the markers in $report name no signal net"
         }
+
+        # A marker that stays after its own nets are drawn again sits among pins too close for a way round, as
+        # one M2 short between two hold buffers' nets did in patch round 2. From the second attempt on, the
+        # nets of every cell within 1.5 um of a marker are drawn again too.
+        if {$attempt > 1} {
+            set nets [lsort -unique [concat $nets [marker_neighbour_nets $report 1.5]]]
+        }
         puts "$name: [drt::detailed_route_num_drvs] markers left, wires of [join [lmap net $nets {$net getName}] {, }] destroyed"
         foreach net $nets {
             odb::dbWire_destroy [$net getWire]
@@ -462,6 +469,39 @@ proc marker_nets {report} {
         }
     }
     close $file
+    return [dict values $nets]
+}
+
+# Signal nets of the cells within a margin of any marker in a router's report, clock nets left out
+proc marker_neighbour_nets {report margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] {
+                expr {round($value * $dbu)}
+            }]
+        }
+    }
+    close $file
+    set nets {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach window $boxes {
+            lassign $window x1 y1 x2 y2
+            if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
     return [dict values $nets]
 }
 
