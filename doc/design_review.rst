@@ -10,7 +10,10 @@ Every bench run, assertion and sign-off check named below passed in the
 clean-checkout run of commit 944154d (``runs/clean-run.rst``), where one
 ``make signoff`` built both revisions from synthesis, both gave SIGNOFF
 PASS and every own check passed. That run's port skew was 61.3 ps at SS
-against 64.5 ps (DR-10) and its global route had no overflow (DR-11).
+against 64.5 ps (DR-10) and its global route had no overflow (DR-11). On
+the frozen RTL of 9d97a39 the bench runs and assertions pass (5d9a0fa) and
+its route stage had no overflow, but the sign-off checks of its layout
+have not yet run.
 
 .. list-table::
    :header-rows: 1

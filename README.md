@@ -24,29 +24,19 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 
 ## Status
 
-The RTL changed after release 1.0, at 9d97a39. Every root gate is now open
-from the first cycle of the internal reset, so gated flops take the reset
-on the same edge as the others after any power-up, and rename lets the
-older slot leave without the younger one when only the younger lacks a
-tile, queue entries or a load destination (runs/reset-rename.rst). The
-bench, coverage, mutants, assertions, the power-up check and the early
-sign-off of the placed block pass on the mended RTL (5d9a0fa). Its layout
-is not finished: the same checkout, at 7850d89, kept its placed database
-had routed the block again with no overflow and no marker and was in
-repair round 1 when this was written, so the mended RTL is not signed off in either
-revision, its 800 MHz round has not run and its hand-off views are not
-built. Everything below describes release 1.0, whose RTL had both faults.
+The RTL is frozen at 9d97a39. Its bench, coverage, mutants, assertions,
+power-up check and the early sign-off of its placed block pass (5d9a0fa),
+but its layout is not signed off in either revision: the one run of it, a
+clean checkout of 00e118a with the patch-round fixes e41186b and 8d140d4,
+reached patch round 2 of the base (runs/reset-rename.rst). No 800 MHz
+round and no hand-off view of this RTL exist yet.
 
-Release 1.0 is commit 944154d. One `make signoff RELEASE=1` on a single
-clean checkout of 944154d built both revisions from synthesis, the 800 MHz
-ECO round included, and gave SIGNOFF PASS for both under the release bars,
-with every own check passing (runs/clean-run.rst, "Sign-off of the clean
-checkout"). The run was stopped once during its sign-offs, when a working
-session ended, and make was started again in the same checkout. It found
-every stage up to date and ran both sign-offs in full and the hand-off.
-The figures below come from that run. An earlier release run, which took
-another clone's databases up to the first patch round on a faster machine,
-also passed, with figures kept in the same record. Figures repeat at a
+The last signed-off release is 1.0, commit 944154d, whose RTL is the one
+before 9d97a39. One `make signoff RELEASE=1` on a clean checkout of
+944154d built both revisions from synthesis and gave SIGNOFF PASS for both
+under the release bars, with every own check passing (runs/clean-run.rst,
+"Sign-off of the clean checkout"). The table gives that run's figures, so
+it describes release 1.0 and not the present RTL. Figures repeat at a
 fixed thread count on one machine but not across machines.
 
 | target (specification) | 775 MHz base | 800 MHz revision | run |
@@ -69,65 +59,56 @@ fixed thread count on one machine but not across machines.
 Base at 1.250 ns before the ECO round: setup -34.4 ps, TNS -1,718.6 ps, 166
 endpoints (944154d, the round's log).
 
-### Release notes, 1.0
-
-- The 775 MHz base and the 800 MHz revision both give SIGNOFF PASS with
-  the release bars from one `make signoff` on a clean checkout, with every
-  own check passing (944154d).
-- The patch rounds time the nets that their buffers split on placement
-  parasitics, so hold after the redraw lies within 5 to 7 ps of their
-  estimate (08f83e5).
-- The second patch round splits slow register groups that the placed
-  block's balancing left on a tree net (75f6f5a).
-- The 800 MHz revision is one round of Vt swaps on the routed base (135
-  cells changed in the clean-checkout run), with no cell moved and no wire
-  changed.
-- Hand-off folders of both revisions are built by `make signoff` under
-  `build/handoff`.
-
-Closed at 944154d: the specification and interface, the review table, the RTL with all
-sixteen macros (frozen at fc1a98c, changed again at 9d97a39), the bench and its model, the RTL
-assertions in a bench build of their own (`make assert-check`), constraints
-for `func` and `shift`, synthesis, floorplan, power grid, scan, placement,
-the clock tree with the `pmc_clk` delay, global and detailed routing with no
-overflow and no marker, the repair stage on the routed database (two routed
-repair rounds, two routed patch rounds, the second with a clock-pin move, and a Vt-only
-round), setup and hold in both modes at every corner in both revisions,
-port skew, clock-pin slew, slew and capacitance, fill, GDS, LVS, DRC, IR
-drop, power, equivalence, record, the hand-off views of both revisions, and
-the own checks for scan shift, four-state reset, assertions, SLVT share,
-utilization, chain balance, idle power, clock insertion and the ECO's limits.
+Closed in release 1.0: the specification and interface, the review table,
+the RTL with all sixteen macros, the bench and its model, the RTL assertions
+in a bench build of their own (`make assert-check`), constraints for `func`
+and `shift`, synthesis, floorplan, power grid, scan, placement, the clock
+tree with the `pmc_clk` delay, global and detailed routing with no overflow
+and no marker, the repair stage on the routed database (two routed repair
+rounds, two routed patch rounds, the second with a clock-pin move, and a
+Vt-only round), setup and hold in both modes at every corner in both
+revisions, port skew, clock-pin slew, slew and capacitance, fill, GDS, LVS,
+DRC, IR drop, power, equivalence, record, the hand-off views of both
+revisions, and the own checks for scan shift, four-state reset,
+assertions, SLVT share, utilization, chain balance, idle power, clock
+insertion and the ECO's limits. The 800 MHz revision of release 1.0 is one
+round of Vt swaps on the routed base (135 cells changed), with no cell
+moved and no wire changed. Every ECO and patch script of release 1.0 is
+still a stage of the present flow, so none has been set aside.
 
 Open:
-- The mended RTL of 9d97a39 is not laid out to sign-off. Its first run
-  reached repair round 1, whose router kept one marker for 95 minutes of
-  stubborn-tile passes. The routed rounds now stop the router at 41
-  iterations and route the nets of any marker left again (7850d89), and
-  the same checkout builds the clock stage and all after it again. A run of the whole
-  flow from synthesis takes about seven hours on a machine of this kind.
-- Port skew has little margin in the clean-checkout run: 61.3 ps at SS,
-  only 1.2 ps inside the 800 MHz revision's 62.5 ps (release run 28.4 ps).
-  The tree stage brought the port registers within 25 ps of the mean, but
-  once routed 93 of them arrived late, and the repair rounds' balancing
-  found no nearer leaf net for 43 of them. Figures of this kind differ from
-  machine to machine, and no stage aims at the port registers' spread
-  after the repair rounds.
-- Hold in shift mode at FF is met by 0.5 ps in the clean-checkout run, on
-  the held busy count into the `pmc_clk` port register.
-- The tree-net split of the second patch round raised its hold buffers
-  from 21 to 235 (248 in the clean-checkout run). In that run 178 of the
-  248 sit on paths launched by the split result registers, mostly into
-  bank 0's write data registers, and once routed those paths hold 45.6 to
-  112.3 ps at FF against a 10 ps aim. The round's own session shows why:
-  the split clock nets have no wire at the hold step, so the split
-  registers read 210.6 ps at FF against 262 ps once routed. A trial
-  from the same patch round 1 database that made the connections only
-  after the hold step put 28 buffers, and reached the final stage with
-  setup +6.2 ps but hold -0.8 ps at FF, since the hold step could not see
-  the clock paths that the split takes apart (runs/clean-run.rst). The
-  released order stays, and the split nets still need an estimate during
-  the round. Hold at FF is met with 0.5 ps in shift and 6.9 ps in func,
-  and the 800 MHz revision swaps Vt only.
+- The layout of the frozen RTL is not finished. Its run reached patch
+  round 2 of the base, whose third routing attempt was running at the
+  stop, with one M2 short left among hold buffers in the east strip after
+  two attempts. From the second attempt on, the nets within 1.5 um of a
+  marker are now drawn again too (8d140d4), which has not yet run. Make
+  resumes at patch round 2 in that checkout. A run of the whole flow from
+  synthesis takes about seven hours on this machine type.
+- In that run the repair rounds added 5,369 hold buffers (1,178 and
+  4,191), patch round 1 ended at -42.2 ps of hold at FF, and the routed
+  rounds' last estimate of the port registers put the late end 68.7 ps
+  from the mean, beyond the base's 64.5 ps. Patch round 2 placed five
+  split clock drivers west of bank 1's macro column for registers east of
+  it. None of this has been measured by sign-off yet.
+- Mutant survivors of the frozen RTL (5d9a0fa), with no port-visible
+  effect or out of a short bench's reach: a bank clock enable stuck on
+  (power only), bit 16 of the busy counter (needs 65,536 busy cycles), and
+  the reset value of the first request synchronizer flop. The result registers' enable stuck on also
+  survives the sign-off mutants, whose bench builds without assertions; the
+  `result_held` assertion of `make assert-check` catches it.
+
+Seen in release 1.0's clean-checkout run, with the same flow apart from
+the patch-round fixes above:
+- Port skew has little margin: 61.3 ps at SS, only 1.2 ps inside the 800
+  MHz revision's 62.5 ps. Once routed, 93 port registers arrived late, and
+  the repair rounds' balancing found no nearer leaf net for 43 of them. No
+  stage aims at the port registers' spread after the repair rounds.
+- Hold in shift mode at FF is met by 0.5 ps, on the held busy count into
+  the `pmc_clk` port register.
+- The tree-net split of the second patch round added 248 hold buffers, 178
+  of them on paths launched by the split result registers, which hold
+  45.6 to 112.3 ps at FF once routed against a 10 ps aim, because the split
+  clock nets have no wire at the round's hold step (runs/clean-run.rst).
 - The balancing after the clock tree still moves late port registers up
   onto tree nets, and leaves leaf buffers that drive only a dummy load of
   the tree builder. The routed rounds split crowded nets and remove such
@@ -138,17 +119,11 @@ Open:
   nets that detour round a macro column, since M6, the only horizontal
   layer over a column, is full of bus wires (`make clock-wires`). The tree
   has not been rebuilt to keep its nets on one side of a column.
-- Each routed round draws every wire again (18 to 24 minutes of detailed
-  routing on the faster machine, 33 to 40 on the slower one), since keeping the untouched wires left the
-  router with markers it could not clear. Four such rounds follow the
-  route stage.
+- Each routed round draws every wire again (33 to 40 minutes of detailed
+  routing in that run, 26 to 38 on 14 threads in the frozen RTL's run), since keeping the untouched wires
+  left the router with markers it could not clear. Four such rounds follow
+  the route stage.
 - The routed cell count is 77% above the specification's estimate.
-- Mutant survivors with no port-visible effect or out of a short bench's
-  reach: a bank clock enable stuck on (power only), bit 16 of the busy
-  counter (needs 65,536 busy cycles), and the reset value of the first
-  request synchronizer flop. The result registers' enable stuck on also
-  survives the sign-off mutants, whose bench builds without assertions; the
-  `result_held` assertion of `make assert-check` catches it.
 
 ## Documents
 
@@ -169,7 +144,7 @@ from `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. From a clean clone at commit 944154d, with an empty HOME, on a 15-core machine that was routing at the same time, the steps took 675 s for placement, 106 s for the early sign-off and 44 s for the floorplan checks, with the sources (282 s) and assertions (86 s) beside placement, 13 min 45 s in all. At 35ae82c on the slower machine with nothing beside it, placement took 1,836 s, the early sign-off 151 s and the floorplan checks 65 s, with the sources (523 s) and assertions (337 s) beside placement, 34 min 13 s in all, above the 20-minute aim. At 46c287b, with an empty HOME and the mended RTL's route stage beside it, placement took 702 s, the early sign-off 77 s and the floorplan checks 25 s, with the sources (231 s) and assertions (113 s) beside placement, 13 min 24 s in all |
+| `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. At 46c287b, from a clean clone with an empty HOME on a 15-core machine that was routing at the same time, placement took 702 s, the early sign-off 77 s and the floorplan checks 25 s, with the sources (231 s) and assertions (113 s) beside placement, 13 min 24 s in all. On a slower machine with nothing beside it (35ae82c) the same steps took 34 min 13 s, above the 20-minute aim |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
