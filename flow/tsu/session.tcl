@@ -393,12 +393,10 @@ proc detailed_route_stage {name} {
             error "$name: the markers in $report name no signal net"
         }
 
-        # A marker that stays after its own nets are drawn again sits among pins too close for a way round, as
-        # one M2 short between two hold buffers' nets did in patch round 2. From the second attempt on, the
-        # nets of every cell within 1.5 um of a marker are drawn again too.
-        if {$attempt > 1} {
-            set nets [lsort -unique [concat $nets [marker_neighbour_nets $report 1.5]]]
-        }
+        # A marker can sit among pins too close for a way round with every other wire kept, as one M2 short
+        # between two hold buffers' nets did in patch round 2 through three attempts that drew only those two
+        # nets again. The nets of every cell within 1.5 um of a marker are drawn again too.
+        set nets [lsort -unique [concat $nets [marker_neighbour_nets $report 1.5]]]
         puts "$name: [drt::detailed_route_num_drvs] markers left, wires of [join [lmap net $nets {$net getName}] {, }] destroyed"
         foreach net $nets {
             odb::dbWire_destroy [$net getWire]
