@@ -110,18 +110,142 @@ its second::
 
 Of the 1,394 s, pin access took 540 s and the first pass 418 s.
 
-Not done
---------
+Second build to patch round 2
+-----------------------------
 
 The same checkout, pulled to 7850d89, kept its synthesis, floorplan and
-placement, whose inputs had not changed, built the clock stage again at
-21:02 (setup +6.4 ps, and 5,058 hold buffers as in its build before),
-and routed it again by 21:52 with no overflow and no marker. This build
-of the route stage did not repeat the first: after its repair at global
-route it read setup -131.8 ps (TNS -15,008.7 ps) and hold -15.9 ps, against
--64.7 ps (TNS -169.1 ps) and -40.5 ps, with 79,406 cells against 78,925
-and a detailed route of 1,580 s. Why the two builds differ was not traced.
-Repair round 1 had just started when this record was written, so
-the mended RTL has not yet been signed off in either revision, its 800 MHz
-round has not run, and no hand-off view of it exists. The figures of the
-released 944154d do not describe the mended RTL.
+placement, whose inputs had not changed, built the clock stage again
+(setup +6.4 ps, 5,058 hold buffers, as in its build before) and routed it
+again with no overflow and no marker. This build of the route stage did not
+repeat the first: after its repair at global route it read setup -131.8 ps
+(TNS -15,008.7 ps) and hold -15.9 ps, against -64.7 ps (TNS -169.1 ps) and
+-40.5 ps, with 79,406 cells against 78,925. Why the two builds differ was
+not traced. The repair and patch rounds then ran on 14 threads, and every
+redraw up to patch round 1 ended with no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - nets touched
+     - hold buffers added
+     - detailed route (s)
+     - setup after (ps)
+     - hold after (ps)
+     - cells
+   * - route stage
+     - all
+     - 5,499
+     - 1,580
+     - -131.8 (global route)
+     - -15.9 (global route)
+     - 79,406
+   * - repair round 1
+     - 3,203
+     - 1,178
+     - 1,875
+     - -42.6
+     - -30.8
+     - 80,646
+   * - repair round 2
+     - 8,283
+     - 4,191
+     - 1,938
+     - -0.8
+     - -13.7
+     - 84,857
+   * - patch round 1
+     - 659
+     - 183
+     - 2,276
+     - +11.7
+     - SS +8.2, TT -14.4, FF -42.2 (TNS -430.0)
+     - 85,224
+
+Against the clean-checkout run of 944154d, the repair rounds start further
+off (round 1 read -178.9 ps of setup before its repairs) and add far more
+hold buffers (4,191 in round 2), and patch round 1 ends 46 ps worse at FF
+(+3.9 ps there), so patch round 2 has more to mend. Its estimate after the
+edits was setup +11.7 ps and hold at FF +9.8 ps, with 402 hold buffers and
+64 slew buffers.
+
+The port registers' balancing of the routed rounds left a wider spread than
+in the release runs. Its last estimate, on nets without wires, was::
+
+    port_clock_post2: round 2, port registers 439.5 to 561.1 ps, mean 492.4, all registers 485.2, 3 leaf nets early, 571 registers late
+
+so the late end lies 68.7 ps from the mean, beyond the 64.5 ps of the base,
+on an estimate that sign-off's extraction has not yet checked.
+
+Patch round 2: placement of the moved drivers
+---------------------------------------------
+
+Patch round 2 stopped in its legalization::
+
+    [WARNING DPL-0004] Placed in rows check failed (1).
+     port_clock_post1_1_split_12
+    [WARNING DPL-0005] Overlap check failed (3).
+     port_clock_post1_1_split_10 (BUFx16f_ASAP7_75t_L) overlaps hold22499 (BUFx2_ASAP7_75t_R)
+     port_clock_post2_1_split_6 (BUFx16f_ASAP7_75t_L) overlaps _085143_ (NAND2x1_ASAP7_75t_R)
+     store_buffer.queue_data\[2\]\[318\]_reg (SDFHx1_ASAP7_75t_L) overlaps port_clock_post2_1_split_8 (BUFx16f_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The round moves a split clock driver with a slow pin to the free row gap
+nearest the middle of its registers. Rows are cut at the macro halos, and
+the search counted every cell at a row's height, those of the next row
+segment too, so it found a gap in the halo east of bank 1's R0 column,
+outside every row (``split_12`` at (113.3, 140.1) um, in a segment that
+ends at 102.06 um). The moved drivers also kept their master, so the
+round's legalizer locked them where they stood. The search now counts a
+gap only inside its own row segment, and a moved driver is left out of the
+locked cells (e41186b). ``clock_pins.tcl`` is sourced in patch round 2 only,
+so patch round 1, whose make rule names the file, was not built again: its
+database's date was brought forward instead. The round then legalized
+without a fault, but ``split_12`` now stands at (98.1, 139.6) um, west of
+the bank 1 macro column, while its 45 registers lie around (113.3, 140.1)
+um to the east of it, and the round's four new copies took places between
+97.3 and 100.5 um for registers of the same leaf nets. Their clock wires
+cross the column, which this round's figures must show.
+
+Patch round 2: a marker that stayed
+-----------------------------------
+
+The router ended its 41 iterations with one marker, and all three attempts
+that drew the two nets named in it again ended with it, the last with
+three markers of the same pair::
+
+    post_route_patch_2: 1 markers left, wires of net8765, net14284 destroyed
+    post_route_patch_2: 1 markers left, wires of net8765, net14284 destroyed
+    post_route_patch_2: 2 markers left, wires of net8765, net14284 destroyed
+    violation type: Short
+    	srcs: net:net8765 net:net14284
+    	bbox = (120.7030, 142.4700) - (120.7850, 142.4880) on Layer M2
+
+Each attempt took about 25 minutes on 14 threads, and the stage stopped
+after the third, two hours after it started. The nets join four hold
+buffers of the route stage (``hold14495``, ``hold8775``, ``hold8716``,
+``hold14294``) in a cluster of about thirty hold buffers beside the store
+buffer's registers in the east strip. ``net8765`` runs from ``hold8775``
+in the row above to ``hold14495``, past the input pin of ``hold8716``,
+and with every other wire kept the router found no way round. Patch round
+1 had routed the same nets without a marker, so a cell that this round
+placed nearby is the likely cause, which was not traced. The nets of every
+cell within 1.5 um of a marker are now drawn again with the marker's own
+(8d140d4, from the first attempt on in 19dfbc8), 184 nets for this marker
+on patch round 1's database. This run had started before that change, so
+the change has not yet run. No stage built so far entered the retry loop,
+so the dates of the clock, route, repair and patch round 1 databases were
+brought forward rather than built again.
+
+State at the stop
+-----------------
+
+The checkout holds every stage up to patch round 1, with the fixes of
+e41186b and 19dfbc8 pulled, and make resumes at patch round 2. At the
+rate seen here the rest takes about four hours on 14 threads: patch round
+2 with its redraw (about 90 minutes), the Vt round, final stage and GDS
+(about 30), the 800 MHz round and views (about 30) and both sign-offs side
+by side (about 75). So the mended RTL has not been signed off in either
+revision, its 800 MHz round has not run, and no hand-off view of it
+exists. The figures of the released 944154d do not describe the mended
+RTL.

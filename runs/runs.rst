@@ -356,14 +356,14 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router)
      - 79,406
      - not reported
-   * - the same checkout, repair rounds 1 and 2 and patch round 1 on 14 threads; patch round 2 stopped on DPL-0033, ran again with e41186b and kept one marker
+   * - the same checkout, repair rounds 1 and 2 and patch round 1 on 14 threads; patch round 2 stopped on DPL-0033, ran again with e41186b and stopped with one M2 short after three routing attempts
      - 7850d89, e41186b for patch round 2
-     - patch round 1 (patch round 2 routing at the stop)
+     - patch round 1
      - +11.7 after patch round 1 (-0.8 after repair round 2)
      - 0.0 after patch round 1
      - -42.2 at FF after patch round 1 (SS +8.2, TT -14.4)
      - 0
-     - 0 (router, repair rounds 1 and 2, patch round 1), 1 in patch round 2 after two attempts
+     - 0 (router, repair rounds 1 and 2, patch round 1), 1 to 3 in patch round 2 through three attempts
      - 85,224 after patch round 1
      - not reported
 

@@ -27,7 +27,7 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 The RTL is frozen at 9d97a39. Its bench, coverage, mutants, assertions,
 power-up check and the early sign-off of its placed block pass (5d9a0fa),
 but its layout is not signed off in either revision: the one run of it, a
-clean checkout of 00e118a with the patch-round fixes e41186b and 8d140d4,
+clean checkout of 00e118a with the patch-round fixes e41186b and 19dfbc8,
 reached patch round 2 of the base (runs/reset-rename.rst). No 800 MHz
 round and no hand-off view of this RTL exist yet.
 
@@ -78,12 +78,13 @@ still a stage of the present flow, so none has been set aside.
 
 Open:
 - The layout of the frozen RTL is not finished. Its run reached patch
-  round 2 of the base, whose third routing attempt was running at the
-  stop, with one M2 short left among hold buffers in the east strip after
-  two attempts. From the second attempt on, the nets within 1.5 um of a
-  marker are now drawn again too (8d140d4), which has not yet run. Make
-  resumes at patch round 2 in that checkout. A run of the whole flow from
-  synthesis takes about seven hours on this machine type.
+  round 2 of the base, whose router kept one M2 short among hold buffers
+  in the east strip through three attempts that drew only the two shorted
+  nets again, and stopped. The nets within 1.5 um of a marker are now
+  drawn again too (8d140d4, 19dfbc8), which has not yet run. Make resumes
+  at patch round 2 in that checkout, about four hours from sign-off of both
+  revisions on this machine type, and a run of the whole flow from
+  synthesis takes about seven.
 - In that run the repair rounds added 5,369 hold buffers (1,178 and
   4,191), patch round 1 ended at -42.2 ps of hold at FF, and the routed
   rounds' last estimate of the port registers put the late end 68.7 ps
