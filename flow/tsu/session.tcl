@@ -386,7 +386,8 @@ proc detailed_route_stage {name} {
     route_with_access_retries $name $report
     for {set attempt 1} {[drt::detailed_route_num_drvs] > 0} {incr attempt} {
         if {$attempt > 3} {
-            error "$name: the detailed route left violations, see $report"
+            write_db [file join $build_dir ${name}_markers.odb]
+            error "$name: the detailed route left violations, see $report and ${name}_markers.odb"
         }
         set nets [marker_nets $report]
         if {![llength $nets]} {
