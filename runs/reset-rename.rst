@@ -240,8 +240,9 @@ brought forward rather than built again.
 State at the stop
 -----------------
 
-The checkout holds every stage up to patch round 1, with the fixes of
-e41186b and 19dfbc8 pulled, and make resumes at patch round 2. At the
+The checkout holds every stage up to patch round 1, pulled to d808c81,
+under which a round that still ends with markers writes its database
+before it stops, and make resumes at patch round 2. At the
 rate seen here the rest takes about four hours on 14 threads: patch round
 2 with its redraw (about 90 minutes), the Vt round, final stage and GDS
 (about 30), the 800 MHz round and views (about 30) and both sign-offs side
