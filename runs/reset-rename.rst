@@ -205,7 +205,10 @@ without a fault, but ``split_12`` now stands at (98.1, 139.6) um, west of
 the bank 1 macro column, while its 45 registers lie around (113.3, 140.1)
 um to the east of it, and the round's four new copies took places between
 97.3 and 100.5 um for registers of the same leaf nets. Their clock wires
-cross the column, which this round's figures must show.
+cross the column, which this round's figures must show. Two of the new
+copies were reported at the same place, (100.5, 123.4) um, so the search
+did not see the first when it placed the second. The legalizer passed
+them, and why the search missed the first was not traced.
 
 Patch round 2: a marker that stayed
 -----------------------------------
