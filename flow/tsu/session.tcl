@@ -378,14 +378,22 @@ proc finish_repair_routing {name before} {
 # The router's passes from iteration 42 on work on stubborn tiles, and can spend an hour on a single marker
 # without clearing it. We stop at 41 iterations instead, destroy the wires of the signal nets named in the
 # markers left, and route again, which draws those nets alone among the finished wires, up to three times.
-proc detailed_route_stage {name} {
+# A round that still has markers writes ${name}_markers.odb, and resume_route.tcl goes on from it at the fourth
+# attempt, which is the same work that this loop does next.
+proc detailed_route_stage {name {first_attempt 1}} {
     global build_dir
     set block [ord::get_db_block]
     set start [clock seconds]
     set report [file join $build_dir ${name}_drc.rpt]
-    route_with_access_retries $name $report
-    for {set attempt 1} {[drt::detailed_route_num_drvs] > 0} {incr attempt} {
-        if {$attempt > 3} {
+    if {$first_attempt == 1} {
+        route_with_access_retries $name $report
+    }
+    for {set attempt $first_attempt} {$attempt == $first_attempt && $first_attempt > 1
+        || [drt::detailed_route_num_drvs] > 0} {incr attempt} {
+        if {$attempt == 4 && $first_attempt < 4} {
+            write_db [file join $build_dir ${name}_markers.odb]
+        }
+        if {$attempt > 5} {
             write_db [file join $build_dir ${name}_markers.odb]
             error "$name: the detailed route left violations, see $report and ${name}_markers.odb"
         }
@@ -397,12 +405,23 @@ proc detailed_route_stage {name} {
         # A marker can sit among pins too close for a way round with every other wire kept, as one M2 short
         # between two hold buffers' nets did in patch round 2 through three attempts that drew only those two
         # nets again. The nets of every cell within 1.5 um of a marker are drawn again too.
-        set nets [lsort -unique [concat $nets [marker_neighbour_nets $report 1.5]]]
-        puts "$name: [drt::detailed_route_num_drvs] markers left, wires of [join [lmap net $nets {$net getName}] {, }] destroyed"
+        set nets [concat $nets [marker_neighbour_nets $report 1.5]]
+
+        # The same M2 short stayed with the 90 nets around it drawn again. One net ran along a packed row of
+        # buffers across the other's input pin, so from the fourth attempt on a cell of the crossing net
+        # changes place with a cell of the same master in its row.
+        if {$attempt > 3} {
+            set nets [concat $nets [swap_marker_cells $name $report]]
+        }
+        set nets [lsort -unique $nets]
+        puts "$name: attempt $attempt, wires of [join [lmap net $nets {$net getName}] {, }] destroyed"
         foreach net $nets {
-            odb::dbWire_destroy [$net getWire]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
         route_with_access_retries $name $report
+        puts "$name: attempt $attempt left [drt::detailed_route_num_drvs] markers"
     }
     write_db [file join $build_dir $name.odb]
     puts "$name: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations left"
@@ -502,6 +521,132 @@ proc marker_neighbour_nets {report margin} {
         }
     }
     return [dict values $nets]
+}
+
+# Cell swaps at markers
+# For each marker between two signal nets that sits on a pin of one of them, the other net crosses that pin.
+# A cell on the crossing net within 2 um changes place with a cell of the same master and orientation in its
+# own row, so that the crossing net's pins no longer span the marker. Among such swaps the one that adds the
+# least half-perimeter wire to the nets of both cells is taken. The swap keeps the placement legal, and the
+# router extends the kept guides to the moved pins. Returns the nets of the swapped cells.
+proc net_span {net moved} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set box [$iterm getBBox]
+        set dx 0
+        if {[dict exists $moved $inst]} {
+            set dx [expr {[dict get $moved $inst] - [lindex [$inst getLocation] 0]}]
+        }
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2 + $dx}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+proc cell_wire {inst moved} {
+    set total 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lassign [net_span $net $moved] x1 x2 y1 y2
+            set total [expr {$total + $x2 - $x1 + $y2 - $y1}]
+        }
+    }
+    return $total
+}
+proc swap_marker_cells {name report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set swapped {}
+    set nets {}
+    foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+        {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set marker [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+        lassign $marker mx1 my1 mx2 my2
+        set marker_nets {}
+        foreach {net_match net_name} [regexp -all -inline {net:(\S+)} $sources] {
+            set net [$block findNet [string map {\\ {}} $net_name]]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend marker_nets $net
+            }
+        }
+        if {[llength $marker_nets] != 2} {
+            continue
+        }
+
+        # The net whose pin lies under the marker, and the net that crosses it
+        set crossing ""
+        foreach net $marker_nets other [lreverse $marker_nets] {
+            foreach iterm [$net getITerms] {
+                set box [$iterm getBBox]
+                if {[$box xMax] >= $mx1 && [$box xMin] <= $mx2 && [$box yMax] >= $my1 && [$box yMin] <= $my2} {
+                    set crossing $other
+                }
+            }
+        }
+        if {$crossing eq "" || [$crossing getSigType] eq "CLOCK"} {
+            puts "$name: no pin under the marker at ($x1, $y1)"
+            continue
+        }
+
+        # Swaps of a crossing net's cell that take its pins off the marker
+        set best ""
+        set reach [expr {2 * $dbu}]
+        foreach iterm [$crossing getITerms] {
+            set cell [$iterm getInst]
+            set cell_box [$cell getBBox]
+            if {[dict exists $swapped $cell] || [$cell getPlacementStatus] ne "PLACED" || [[$cell getMaster] isSequential]
+                || abs(([$cell_box xMin] + [$cell_box xMax]) / 2 - ($mx1 + $mx2) / 2) > $reach
+                || abs(([$cell_box yMin] + [$cell_box yMax]) / 2 - ($my1 + $my2) / 2) > $reach} {
+                continue
+            }
+            foreach partner [$block getInsts] {
+                set box [$partner getBBox]
+                if {$partner eq $cell || [dict exists $swapped $partner] || [$partner getMaster] ne [$cell getMaster]
+                    || [$partner getOrient] ne [$cell getOrient] || [$box yMin] != [$cell_box yMin]
+                    || abs([$box xMin] - [$cell_box xMin]) > $reach || [$partner getPlacementStatus] ne "PLACED"} {
+                    continue
+                }
+                set moved [dict create $cell [$box xMin] $partner [$cell_box xMin]]
+                lassign [net_span $crossing $moved] span_x1 span_x2
+                if {$span_x1 <= $mx2 && $span_x2 >= $mx1} {
+                    continue
+                }
+                set cost [expr {[cell_wire $cell $moved] + [cell_wire $partner $moved]
+                    - [cell_wire $cell {}] - [cell_wire $partner {}]}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $cell $partner]
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "$name: no swap takes [$crossing getName] off the marker at ($x1, $y1)"
+            continue
+        }
+        lassign $best cost cell partner
+        set cell_x [lindex [$cell getLocation] 0]
+        set partner_x [lindex [$partner getLocation] 0]
+        set y [lindex [$cell getLocation] 1]
+        $cell setLocation $partner_x $y
+        $partner setLocation $cell_x $y
+        dict set swapped $cell 1
+        dict set swapped $partner 1
+        foreach inst [list $cell $partner] {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            }
+        }
+        puts [format "%s: %s of %s and %s change places to take it off the marker at (%s, %s), %+.2f um of wire" \
+            $name [$cell getName] [$crossing getName] [$partner getName] $x1 $y1 [expr {double($cost) / $dbu}]]
+    }
+    return $nets
 }
 
 # Pins that the router found without an access point, from its messages
