@@ -225,7 +225,7 @@ $(BUILD)/post_route_patch_2.odb: $(BUILD)/post_route_patch_1.odb
 	TSU_PATCH_ROUND=2 $(BACKEND_RUN) -log $(BUILD)/post_route_shift_2.log $(FLOW)/post_route_shift.tcl
 	TSU_PATCH_ROUND=2 $(ROUTE_RUN) -log $(BUILD)/post_route_patch_2.log $(FLOW)/post_route_patch.tcl
 
-# A patch round that stopped with markers goes on from its markers database at the fourth attempt
+# A patch round that stopped with markers goes on from its markers database at the second attempt
 resume-patch-%:
 	TSU_PATCH_ROUND=$* $(ROUTE_RUN) -log $(BUILD)/post_route_patch_$*_resume.log $(FLOW)/resume_patch.tcl
 

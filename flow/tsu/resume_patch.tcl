@@ -12,9 +12,9 @@ set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
-# Routing from the fourth marker attempt on
-# The marker report is the third attempt's, which the round left beside its database.
-detailed_route_stage $name 4
+# Routing from the second marker attempt on
+# The marker report is the one that the round left beside its markers database.
+detailed_route_stage $name 2
 
 # Timing after the patch
 define_process_corner -ext_model_index 0 X

@@ -378,8 +378,8 @@ proc finish_repair_routing {name before} {
 # The router's passes from iteration 42 on work on stubborn tiles, and can spend an hour on a single marker
 # without clearing it. We stop at 41 iterations instead, destroy the wires of the signal nets named in the
 # markers left, and route again, which draws those nets alone among the finished wires, up to three times.
-# A round that still has markers writes ${name}_markers.odb, and resume_route.tcl goes on from it at the fourth
-# attempt, which is the same work that this loop does next.
+# Before its second attempt a round writes ${name}_markers.odb, from which resume_patch.tcl can go on with the
+# same work that this loop does next.
 proc detailed_route_stage {name {first_attempt 1}} {
     global build_dir
     set block [ord::get_db_block]
@@ -390,10 +390,10 @@ proc detailed_route_stage {name {first_attempt 1}} {
     }
     for {set attempt $first_attempt} {$attempt == $first_attempt && $first_attempt > 1
         || [drt::detailed_route_num_drvs] > 0} {incr attempt} {
-        if {$attempt == 4 && $first_attempt < 4} {
+        if {$attempt == 2 && $first_attempt < 2} {
             write_db [file join $build_dir ${name}_markers.odb]
         }
-        if {$attempt > 5} {
+        if {$attempt > 3} {
             write_db [file join $build_dir ${name}_markers.odb]
             error "$name: the detailed route left violations, see $report and ${name}_markers.odb"
         }
@@ -407,10 +407,10 @@ proc detailed_route_stage {name {first_attempt 1}} {
         # nets again. The nets of every cell within 1.5 um of a marker are drawn again too.
         set nets [concat $nets [marker_neighbour_nets $report 1.5]]
 
-        # The same M2 short stayed with the 90 nets around it drawn again. One net ran along a packed row of
-        # buffers across the other's input pin, so from the fourth attempt on a cell of the crossing net
-        # changes place with a cell of the same master in its row.
-        if {$attempt > 3} {
+        # One M2 short in patch round 2 stayed through three attempts with the 90 nets around it drawn again.
+        # One net ran along a packed row of buffers across the other's input pin, so from the second attempt
+        # on a cell of the crossing net changes place with a cell of the same master in its row.
+        if {$attempt > 1} {
             set nets [concat $nets [swap_marker_cells $name $report]]
         }
         set nets [lsort -unique $nets]
