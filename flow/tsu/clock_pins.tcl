@@ -8,20 +8,25 @@ sync_arrivals
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set leaves [leaf_nets]
 
-# Nearest free place on a row for a cell of a given width, within ten rows, snapped to the site grid
+# Nearest free place on a row for a cell of a given width, within thirty rows, snapped to the site grid
 # Rows are cut at the macro halos, so a gap counts only inside its own row segment. Counting the cells of the
 # next segment put a copy in the halo beside a bank 1 macro (DPL-0004).
+# Only the row segments that hold the point itself count. With the east strip full near its registers, the
+# search took gaps west of bank 1's macro column for registers 25 to 30 um east of it, and their clock wires
+# crossed the column, where M6 is full of bus wires, with edges of 116 to 162 ps at TT. An empty result means
+# no gap, and the caller then leaves the net as it was.
 proc free_place {x y width self} {
     set block [ord::get_db_block]
+    set middle [expr {$x + $width / 2}]
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {abs([$box yMin] - $y) <= 10 * [$box dy]} {
+        if {abs([$box yMin] - $y) <= 30 * [$box dy] && [$box xMin] <= $middle && $middle < [$box xMax]} {
             dict set rows $row {}
         }
     }
-    set low [expr {$y - 11 * [[[lindex [$block getRows] 0] getBBox] dy]}]
-    set high [expr {$y + 12 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+    set low [expr {$y - 31 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+    set high [expr {$y + 32 * [[[lindex [$block getRows] 0] getBBox] dy]}]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         if {$inst eq $self || [$box yMax] < $low || [$box yMin] > $high
@@ -60,7 +65,7 @@ proc free_place {x y width self} {
         }
     }
     if {$best eq ""} {
-        error "free_place: no free place within ten rows of ($x, $y)"
+        return {}
     }
     return [lrange $best 1 end]
 }
@@ -73,10 +78,12 @@ proc free_place {x y width self} {
 # reached 151 ps and whose registers missed hold by 35 ps at FF.
 set slow_pins [slow_clock_pins typical 57.0]
 set relocated {}
+set unplaced {}
 foreach pin $slow_pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set driver [net_driver $net]
-    if {[dict exists $relocated $net] || $driver eq "NULL" || ![string match *_split_* [[$driver getInst] getName]]} {
+    if {[dict exists $relocated $net] || [dict exists $unplaced $net] || $driver eq "NULL"
+        || ![string match *_split_* [[$driver getInst] getName]]} {
         continue
     }
     set sum_x 0.0
@@ -95,7 +102,14 @@ foreach pin $slow_pins {
 
     # The copy takes the free row gap nearest that point. The round's legalizer locks every cell that keeps its
     # master, and with its neighbours locked the legalizer put the copy 73 um away, though gaps lay within a few rows.
-    lassign [free_place $x $y [[$inst getMaster] getWidth] $inst] x y orient
+    set place [free_place $x $y [[$inst getMaster] getWidth] $inst]
+    if {![llength $place]} {
+        puts [format "%s: no free place for %s in the row segments of its registers' middle, (%.1f, %.1f)" \
+            $name [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        dict set unplaced $net 1
+        continue
+    }
+    lassign $place x y orient
     $inst setLocation $x $y
     $inst setOrient $orient
     $inst setPlacementStatus PLACED
@@ -181,16 +195,22 @@ dict for {net pins} $stayed {
     set size [expr {int(ceil([llength $sorted] / double($groups)))}]
     for {set first 0} {$first < [llength $sorted]} {incr first $size} {
         set group [lrange $sorted $first [expr {$first + $size - 1}]]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {round([mean [lmap place $group {lindex $place 0}]] * $dbu) - [[$inst getMaster] getWidth] / 2}]
+        set y [expr {round([mean [lmap place $group {lindex $place 1}]] * $dbu)}]
+        set free [free_place $x $y [[$inst getMaster] getWidth] NULL]
+        if {![llength $free]} {
+            puts [format "%s: no free place for a copy of %s in the row segments of %d registers' middle, (%.1f, %.1f)" \
+                $name [$inst getName] [llength $group] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            continue
+        }
+        lassign $free x y orient
         set copy_name ${name}_split_[incr split_index]
         set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
         set copy_net [odb::dbNet_create $block ${copy_name}_net]
         $copy_net setSigType CLOCK
         [$copy findITerm A] connect [[$inst findITerm A] getNet]
         [$copy findITerm Y] connect $copy_net
-        set dbu [$block getDbUnitsPerMicron]
-        set x [expr {round([mean [lmap place $group {lindex $place 0}]] * $dbu) - [[$inst getMaster] getWidth] / 2}]
-        set y [expr {round([mean [lmap place $group {lindex $place 1}]] * $dbu)}]
-        lassign [free_place $x $y [[$inst getMaster] getWidth] $copy] x y orient
         $copy setLocation $x $y
         $copy setOrient $orient
         $copy setPlacementStatus PLACED
