@@ -231,8 +231,9 @@ buffers of the route stage (``hold14495``, ``hold8775``, ``hold8716``,
 buffer's registers in the east strip. ``net8765`` runs from ``hold8775``
 in the row above to ``hold14495``, past the input pin of ``hold8716``,
 and with every other wire kept the router found no way round. Patch round
-1 had routed the same nets without a marker, so a cell that this round
-placed nearby is the likely cause, which was not traced. The nets of every
+1 had routed the same nets without a marker, although the cells within
+about 1.5 um of the marker, their places and these two nets' pins are the
+same in both rounds' databases. The nets of every
 cell within 1.5 um of a marker are now drawn again with the marker's own
 (8d140d4, from the first attempt on in 19dfbc8), 184 nets for this marker
 on patch round 1's database. This run had started before that change, so
@@ -240,16 +241,99 @@ the change has not yet run. No stage built so far entered the retry loop,
 so the dates of the clock, route, repair and patch round 1 databases were
 brought forward rather than built again.
 
+Patch round 2: a swap at the marker
+-----------------------------------
+
+With 8d140d4, 19dfbc8 and d808c81 the round ran again from patch round 1's
+database. The full detailed route took 67 minutes on 14 threads and ended
+with the same M2 short at the same place, and the three attempts that drew
+its nets and the 90 nets of the cells around it again (61, 46 and 41
+minutes) all ended with it, beside one M3 spacing marker to ``VDD``::
+
+    violation type: Short
+    	srcs: net:net8765 net:net14284
+    	bbox = (120.7570, 142.4700) - (120.8030, 142.4880) on Layer M2
+
+The marker lies on the input pin of ``hold8716`` (120.762 to 120.817 um),
+in a row of nine abutted ``BUFx2`` hold buffers, and ``net8765`` must run
+from ``hold8775`` in the row above at 121.4 um to ``hold14495`` at 120.2 um,
+across that pin. Drawing wires again did not change this, so from the
+second attempt on a cell of the crossing net now changes place with a cell
+of the same master and orientation in its own row, the swap that takes the
+net's pins off the marker with the least added wire. The round had stopped before the
+change, so its markers database was taken up by ``make resume-patch-2``,
+which ran the swap as the loop's fourth attempt (the loop of 1027907, which
+swapped from the fourth attempt on)::
+
+    post_route_patch_2: hold14495 of net8765 and hold12639 change places to take it off the marker at (120.7570, 142.4700), -2.36 um of wire
+    post_route_patch_2: attempt 4 left 0 markers
+    post_route_patch_2: detailed route took 2628 s, 0 violations left
+
+The round then routed without a marker, but its timing from the extracted
+layout is far from the estimate after its edits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch round 2
+     - setup at SS (ps)
+     - hold SS / TT / FF (ps)
+     - hold TNS (ps)
+     - clock pins over 57 ps at TT
+     - cells
+   * - estimate after the edits
+     - +11.7
+     - +16.0 / +19.8 / +9.8
+     - 0.0
+     - not estimated
+     - 85,696
+   * - extracted, after routing
+     - +12.4
+     - -32.7 / -39.9 / -64.0
+     - -2,571.4
+     - 122, up to 161.5 ps
+     - 85,696
+
+The worst hold paths end at east operand registers
+(``operand_stage.array_c_data[226]_reg`` -64.0 ps at FF, ``[221]`` -49.7
+ps), and 21 pins read over the slew limits. The cause is the clock-driver
+placement of this round. ``port_clock_post1_1_split_12`` went to (98.1,
+139.6) um and the new copies ``post_route_patch_2_split_1`` and ``_2`` to
+about (100, 116 to 123) um, west of bank 1's R0 macro column, while their
+registers sit at 123 to 128 um, east of it. Their clock wires cross the
+column, over which M6 is full of bus wires, and the registers' clock edges
+read 116 to 162 ps at TT (``array_c_data[464]`` to ``[478]``, 49 registers
+on ``split_12``'s net). The free-gap search took any row segment within ten
+rows, and the east strip had no gap near these registers. It now takes only
+the row segments that contain the registers' middle, within thirty rows,
+and a driver or copy with no such gap stays as it was. The round's edits
+were run again with it on patch round 1's database, in a folder of their
+own, up to the estimate. ``split_12`` then stays where it was, the other
+five moved drivers take the same places as before, and of six new copies
+three found a gap, all in the row segment of their registers::
+
+    post_route_patch_2: no free place for port_clock_post1_1_split_12 in the row segments of its registers' middle, (124.6, 140.0)
+    post_route_patch_2: no free place for a copy of clkbuf_3_7__f__055798_ in the row segments of 18 registers' middle, (124.8, 122.6)
+    post_route_patch_2: 22 slow registers of port_clock_post1_1_split_12_net moved to post_route_patch_2_split_2 at (113.1, 152.0)
+    post_route_patch_2: 412 hold buffers
+
+The estimate after the edits was the same as before (setup +11.7 ps, hold
++9.8 ps at FF). The registers left on their old leaf nets keep the edges
+that they had after patch round 1, where 238 clock pins read over 57 ps at
+TT, so the clock-pin slew limit of 60 ps at TT is at risk in the next run.
+The database routed in this run is not used further, the Vt round that had
+started on it was stopped, and patch round 2 must run again.
+
 State at the stop
 -----------------
 
-The checkout holds every stage up to patch round 1, pulled to d808c81,
-under which a round that still ends with markers writes its database
-before it stops, and make resumes at patch round 2. At the
-rate seen here the rest takes about four hours on 14 threads: patch round
-2 with its redraw (about 90 minutes), the Vt round, final stage and GDS
-(about 30), the 800 MHz round and views (about 30) and both sign-offs side
-by side (about 75). So the mended RTL has not been signed off in either
-revision, its 800 MHz round has not run, and no hand-off view of it
-exists. The figures of the released 944154d do not describe the mended
-RTL.
+The checkout holds every stage up to patch round 1 and a patch round 2
+that is not used. Patch round 2 runs again with the new search and, if a
+marker stays, with the swap from its second attempt. At this run's rates
+that is about two to three hours, and the Vt round, final stage, GDS, the
+800 MHz round, the views and both sign-offs about two and a quarter more.
+So the mended RTL has not been signed off in either revision, its 800 MHz
+round has not run, and no hand-off view of it exists. The figures of the
+released 944154d do not describe the mended RTL. The east strip near the
+operand registers is full because of the hold buffers that the repair
+rounds added (5,369), which no stage has yet reduced.

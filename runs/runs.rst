@@ -366,6 +366,16 @@ parasitics. Cells exclude taps and end caps.
      - 0 (router, repair rounds 1 and 2, patch round 1), 1 to 3 in patch round 2 through three attempts
      - 85,224 after patch round 1
      - not reported
+   * - the same checkout at 194af14, patch round 2 again with the marker loop of 19dfbc8, which stopped with the same M2 short after three attempts and was finished by the swap of 1027907 from its markers database; the Vt round on it was stopped
+     - 194af14, 1027907 for the last attempt
+     - patch round 2
+     - +12.4 after patch round 2
+     - 0.0
+     - -64.0 at FF after patch round 2 (SS -32.7, TT -39.9, TNS -2,571.4)
+     - 0
+     - 1 to 2 in the full route and three attempts, 0 after the swap
+     - 85,696 after patch round 2
+     - not reported
 
 Records: ``reset-rename.rst``, ``trial-placement.rst``, ``clock-tree-first.rst``, ``scan-order.rst``,
 ``clock-tree-ports.rst``, ``first-full-pass.rst``, ``clock-regions.rst``,

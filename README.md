@@ -26,10 +26,13 @@ neighbours. M6 and M7 are drawn as a faint white tint.
 
 The RTL is frozen at 9d97a39. Its bench, coverage, mutants, assertions,
 power-up check and the early sign-off of its placed block pass (5d9a0fa),
-but its layout is not signed off in either revision: the one run of it, a
-clean checkout of 00e118a with the patch-round fixes e41186b and 19dfbc8,
-reached patch round 2 of the base (runs/reset-rename.rst). No 800 MHz
-round and no hand-off view of this RTL exist yet.
+but its layout is not signed off in either revision. The one run of it, a
+clean checkout of 00e118a brought to 194af14 for patch round 2, routed
+patch round 2 of the base without a marker, but with hold at -64.0 ps at
+FF and 122 clock pins over 57 ps at TT, so that database is not used and
+patch round 2 must run again with the present clock-driver placement
+(runs/reset-rename.rst). No 800 MHz round and no hand-off view of this RTL
+exist yet.
 
 The last signed-off release is 1.0, commit 944154d, whose RTL is the one
 before 9d97a39. One `make signoff RELEASE=1` on a clean checkout of
@@ -77,20 +80,26 @@ moved and no wire changed. Every ECO and patch script of release 1.0 is
 still a stage of the present flow, so none has been set aside.
 
 Open:
-- The layout of the frozen RTL is not finished. Its run reached patch
-  round 2 of the base, whose router kept one M2 short among hold buffers
-  in the east strip through three attempts that drew only the two shorted
-  nets again, and stopped. The nets within 1.5 um of a marker are now
-  drawn again too (8d140d4, 19dfbc8), which has not yet run. Make resumes
-  at patch round 2 in that checkout, about four hours from sign-off of both
-  revisions on this machine type, and a run of the whole flow from
-  synthesis takes about seven.
+- The layout of the frozen RTL is not finished. Patch round 2 put split
+  clock drivers west of bank 1's macro column for registers 25 to 30 um
+  east of it, and once routed their registers' clock edges read 116 to
+  162 ps at TT and hold missed by up to 64.0 ps at FF. The free-gap search
+  now takes only the row segments of the registers' middle and leaves a
+  driver with no such gap where it was, which has not yet been routed.
+  Make resumes at patch round 2, about two to three hours, and the rest to
+  sign-off of both revisions about two and a quarter more on this machine
+  type.
+- The same round kept one M2 short across a hold buffer's input pin
+  through a full route and three attempts that drew the 90 nets around it
+  again. From the second attempt on a cell of the crossing net now swaps
+  place with a same-master cell in its row, which cleared it.
 - In that run the repair rounds added 5,369 hold buffers (1,178 and
-  4,191), patch round 1 ended at -42.2 ps of hold at FF, and the routed
-  rounds' last estimate of the port registers put the late end 68.7 ps
-  from the mean, beyond the base's 64.5 ps. Patch round 2 placed five
-  split clock drivers west of bank 1's macro column for registers east of
-  it. None of this has been measured by sign-off yet.
+  4,191). The east strip has no free gap within thirty rows of the middle
+  of `split_12`'s operand registers, (125.1, 140.0) um, and a cluster of
+  about thirty of these buffers stands beside them. The
+  routed rounds' last estimate of the port registers put the late end
+  68.7 ps from the mean, beyond the base's 64.5 ps. Sign-off has not
+  measured either.
 - Mutant survivors of the frozen RTL (5d9a0fa), with no port-visible
   effect or out of a short bench's reach: a bank clock enable stuck on
   (power only), bit 16 of the busy counter (needs 65,536 busy cycles), and
@@ -148,6 +157,7 @@ from `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the landing checks (the test command): `signoff run --only lock,design,bench,coverage,mutants` and the assertion run beside `make place`, then `signoff run --early` on the placed database and the floorplan check with its bad case. At 46c287b, from a clean clone with an empty HOME on a 15-core machine that was routing at the same time, placement took 702 s, the early sign-off 77 s and the floorplan checks 25 s, with the sources (231 s) and assertions (113 s) beside placement, 13 min 24 s in all. On a slower machine with nothing beside it (35ae82c) the same steps took 34 min 13 s, above the 20-minute aim |
 | `make synth floorplan place` | flow stages, each saving `build/tsu/STAGE` |
 | `make cts route post-route final gds views picture` | clock tree, routing, the repair stage (two routed repair rounds, two routed rounds of a patch for slew and the last hold misses, the second of which also moves slow register clock pins to a nearer leaf net, and a Vt-only round that also gives slow nets an SLVT driver), fill and final database with SPEF and netlist, GDS, the Liberty views at SS, TT and FF with the SDCs and the pin order, and the layout picture |
+| `make resume-patch-N` | patch round N (1 or 2) after it stopped with markers, from the markers database that it wrote, at the second routing attempt |
 | `make eco eco-gds eco-views` | the 800 MHz revision in `build/tsu_800`: an ECO round of Vt swaps on the base's final database (`ECO_ROUNDS=2` adds a routed round of sizing and hold buffers), then fill, GDS and views |
 | `make eco-limits eco-limits-bad` | the revision's cells changed and moved, frozen cells and SLVT share against the base, and the same check failing on a revision with a moved macro, a resized flop and 4% of cells swapped |
 | `make hold-report clock-levels clock-wires port-clock-nets correlation` | hold buffers by endpoint class and clock branches, clock insertion by tree level, clock-net wire delay against its placement estimate with the nets that cross a macro column, port-register clock arrivals by clock net against sign-off's window, and setup under placement, global-route and extracted parasitics, on a routed database |
